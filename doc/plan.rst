@@ -1,0 +1,460 @@
+=====================================
+Shannon-CORR Specification
+=====================================
+
+Shannon-CORR computes a 25-tap dilated local correlation between a reference
+feature map and a warped target feature map for the stereo-and-flow
+accelerator. Both maps arrive as pixels of 32 signed INT8 channels in raster
+order of a strip 64 pixels wide and HEIGHT rows tall. For every reference
+pixel the unit returns 25 costs, each the dot product of the reference pixel
+with one target pixel of its neighbourhood, scaled to 16 bits. The unit is
+built in ASAP7 for a 1.0 GHz core clock.
+
+The top level ``shannon_corr`` holds the line store, the arbiter and return
+crossbar, the scheduler, the stream ports, the output collector and the
+AXI4-Lite registers. Four identical hardened partitions ``corr_slice``
+(instances ``u_slice0`` to ``u_slice3``) each hold a reference buffer of two
+SRAMs and one 32-lane dot product. Every SRAM is ``fakeram7_64x256`` (64 words
+of 256 bits, 33.25 x 46.8 um, pins on the west edge on M4) behind the wrapper
+``corr_sram``. The ports and registers are specified in the interface
+document.
+
+1 Function
+==========
+
+1.1 Pixels and frames
+---------------------
+
+A pixel is 256 bits. Channel c (0 to 31) is the signed byte at bits
+8c+7 to 8c. A frame is HEIGHT rows of 64 pixels, sent in raster order (x = 0
+to 63 within a row, rows in order). Frames follow each other with no gap
+marker on either input stream. HEIGHT is 1 to 4095 and is taken from the
+configuration committed for the frame (section 4.4).
+
+Rows are numbered by a row sequence counted across frames from the last core
+reset. Row sequence n of the target stream and row sequence n of the
+reference stream belong to the same image row. A frame whose first row has
+sequence b holds rows b to b + HEIGHT - 1, and row y of the frame is row
+sequence b + y.
+
+1.2 Taps
+--------
+
+Tap 0 is the centre. Taps 1 to 24 form three rings of eight. Ring k (k = 0,
+1, 2) has the dilation d_k = DILATION.RINGk + 1, so every 2-bit encoding is
+legal and d_k is 1 to 4. The eight taps of a ring take the offsets (dy, dx)
+below in this order, with d = d_k. Taps 1 to 8 are ring 0, taps 9 to 16 ring
+1 and taps 17 to 24 ring 2.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====
+Tap     1      2      3      4      5      6      7      8
+======  =====  =====  =====  =====  =====  =====  =====  =====
+dy      -d     -d     -d     0      0      +d     +d     +d
+dx      -d     0      +d     -d     +d     -d     0      +d
+======  =====  =====  =====  =====  =====  =====  =====  =====
+
+A tap of the pixel (x, y) reads the target pixel (x + dx, y + dy). A tap
+whose row lies outside 0 to HEIGHT - 1 of the pixel's own frame, or whose
+column lies outside 0 to 63, reads no memory and contributes a zero target
+pixel. The largest offset is 4, so a pixel needs target rows y - 4 to y + 4.
+
+1.3 Cost
+--------
+
+The cost of tap t of the pixel (x, y) is computed from the 21-bit signed dot
+product D of the reference pixel (x, y) with the tap's target pixel:
+
+    cost = sat16((D + R) >> SHIFT),  R = 2^(SHIFT-1) for SHIFT > 0, else 0
+
+The shift is arithmetic, so the rounding is half up (toward plus infinity on
+a tie). sat16 limits the result to -32768 to 32767. SHIFT is 0 to 15. D lies
+between -520,192 and 524,288, so D needs 21 bits and the sum D + R needs 21
+bits as well.
+
+1.4 Output
+----------
+
+Each pixel leaves the cost stream as two 256-bit beats, pixels in raster
+order of the reference stream. Cost t is in beat t div 16 at bits
+16 (t mod 16) + 15 to 16 (t mod 16), as a signed 16-bit value. Beat 1 holds
+costs 16 to 24 in bits 143 to 0, and its bits 255 to 144 are zero.
+
+2 Architecture
+==============
+
+2.1 Work division
+-----------------
+
+Slice s computes the pixels with x mod 4 = s. The scheduler issues pixel
+groups, the four pixels x0 to x0 + 3 of one row with x0 a multiple of 4, to
+all four slices in the same cycle. A row is 16 groups and a frame is
+16 HEIGHT groups. The slices then run the same tap of neighbouring pixels in
+lock-step. At LANES = 32 every slice issues one read request per tap and
+computes one 32-lane dot product per cycle, so a group takes 25 cycles. The
+partition parameter LANES may be 16 or 32, and a tap then takes 32 / LANES
+cycles. The value built is given in section 7.
+
+2.2 Line store and bank mapping
+-------------------------------
+
+The line store keeps 16 target rows in 16 row slots. Row sequence n is kept
+in slot n mod 16. Target pixel (slot, x) lives in bank x mod 8, at the 7-bit
+word {slot, x div 8}. Bit 6 of the word (slot bit 3) selects one of the two
+SRAMs of the bank, and bits 5 to 0 address it. The eight banks are pairs of
+``fakeram7_64x256``.
+
+The four reads of one tap cycle address four consecutive columns, so they
+fall in four different banks and never collide while the slices stay in
+lock-step. A target write takes a bank that no queued read request wants in
+that cycle. With
+every ring at dilation 1 two banks stay busy through a whole group and are
+free through the next, so the write queue holds eight beats and issues the
+oldest one whose bank is free. The arbiter still resolves any collision
+(section 3.2).
+
+2.3 Row slots
+-------------
+
+The target writer needs no configuration. It takes beat i of the stream as
+pixel x = i mod 64 of row sequence n = i div 64. Only the scheduler frames
+rows, with the HEIGHT of the frame it is issuing.
+
+A slot is rewritten only after the last read of its old row has completed.
+The scheduler keeps the count F of freed row sequences. When the collector
+has sent the last pixel of row y of a frame with first row b, F becomes
+b + HEIGHT if y is the frame's last row, and max(F, b + y - 3) otherwise,
+because no later row of the frame reads row y - 4 or any row before it. The
+writer accepts a beat of row sequence n only while n < F + 16.
+
+A row counts as stored once all 64 of its beats have been written into the
+banks. Because the write queue may write beats out of order, the stored count
+is the index of the oldest beat not yet written, divided by 64.
+
+2.4 Reference buffer
+--------------------
+
+Each slice keeps the 16 reference pixels of a row that it needs (x mod 4 =
+s). Reference row sequence r is kept in the slice SRAM r mod 2 at word
+((r div 2) mod 4) x 16 + x div 4, so the two SRAMs hold eight rows. The
+buffer holds the row being read and at most seven rows ahead.
+
+The reference stream is accepted only while its row sequence r is below
+C + 8, where C counts the rows whose last pixel has left the collector, so
+reference row r never overwrites row r - 8 before every slice has read its
+last pixel. The top sends beat x of row r to slice x mod 4 as one reference
+write, so each slice receives a write at most once every four cycles. The
+slice reads one reference pixel per output pixel. A read wins a collision on
+the single-port SRAM, and the write waits in a one-entry holding register, so
+the slice's reference write port needs no ready.
+
+2.5 Row start
+-------------
+
+The scheduler starts row y of a frame with first row b only when every
+condition below holds.
+
+* Target rows b to b + min(y + 4, HEIGHT - 1) are stored.
+* Reference row b + y is complete. A reference row is complete four cycles
+  after its last beat was sent to the slices, which covers the slice's port
+  flop and holding register.
+* For row 0, a committed configuration is waiting (section 4.4).
+
+Every group, the first of a row included, also needs one command credit from
+each slice and one free group buffer in the collector. A frame of one to four
+rows therefore needs no row of the next frame, and the reference pixels of a
+row are always in the slice SRAMs before the row's first command.
+
+2.6 Commands and configuration
+------------------------------
+
+Each command carries its pixel's column, the slot of its row, a 9-bit row
+mask that marks which of rows y - 4 to y + 4 lie inside the frame, the
+reference word, the three ring dilations and SHIFT. The dilations and SHIFT
+travel down the slice pipeline with their taps, so a frame's configuration
+applies from its first group to its last and never to a neighbouring frame's.
+
+2.7 Collector
+-------------
+
+The collector receives one cost per cycle from each slice, in tap order and
+pixel order. It holds three group buffers, each of four pixels of 25 costs.
+It returns the group buffer to the scheduler as a credit once the group's
+last beat has left the cost port, so a ``cost_ready`` stall stops new groups
+without stalling any pipeline. The same event counts toward row completion
+(section 2.3).
+
+2.8 Rates
+---------
+
+The peak is four pixels per 25 cycles at LANES = 32. Reads use four of the
+eight banks in each cycle. The target and reference streams each need 64
+beats per 400-cycle row. A frame starts once rows 0 to 4 are stored (320
+beats). A 64 x 32 frame is 12,800 cycles of work against about 340 cycles of
+start-up, or 97% of peak, and later frames start with their rows already
+written. The sustained rate must be at least 90% of peak on the workload of
+section 8.
+
+3 Read pipeline
+===============
+
+3.1 Stages
+----------
+
+A bank read takes exactly 9 cycles from the slice's request flop to its
+input register, for every bank and without contention. Equal latency follows
+from the equal number of stages, and the floorplan makes every stage fit one
+cycle for the farthest bank. The stages are listed below.
+
+=====  ==================================================  ========================
+Edge   Register                                            Place
+=====  ==================================================  ========================
+E0     slice request (``rdreq_`` port flop)                slice, north edge
+E1     request capture                                     top, above the slice
+E2     arbiter input queue                                 top, crossbar centre
+E3     grant, bank, word and pair select                   crossbar centre
+E4     bank address, enables and write data                bank pair channel
+E5     SRAM clock edge (218 ps access)                     SRAM
+E6     bank output after the two-SRAM mux                  bank pair channel
+E7     level-1 crossbar (four banks of a half to a slice)  crossbar, middle of half
+E8     level-2 crossbar (west or east half)                crossbar, above the slice
+E9     slice input register (``rdrsp_`` port flop)         slice, north edge
+=====  ==================================================  ========================
+
+Level 1 has two halves, west (banks 0, 1, 4, 5) and east (banks 2, 3, 6, 7),
+so only 1,024 bits cross the die centre. The selects travel with the data
+from the grant.
+
+3.2 Arbiter and credits
+-----------------------
+
+Each slice holds eight request credits and spends one per request. The
+arbiter keeps an eight-entry queue per slice and looks only at the head of
+each queue. It grants at most one request per bank per cycle, round-robin
+among the slices that want the same bank, and a request that loses stays at
+the head and is retried in the next cycle, so every slice's requests are
+granted and answered in order. A request for an out-of-frame tap needs no
+bank and is granted as soon as it reaches the head. Its response carries a
+valid with undefined data, which the slice replaces by zero.
+
+A credit is returned at the grant (E3), through a flop above the slice and
+the slice's port flop, so it comes back five or six cycles after it is spent
+and eight credits let a slice request in every tap cycle. No ready crosses a
+partition boundary.
+
+3.3 Write path
+--------------
+
+The target stream passes a skid register into the eight-beat write queue. In
+each cycle the queue offers the oldest beat whose bank no arbiter queue head
+requests in that cycle, so the write select does not wait for the read
+arbitration. That beat is registered at E3 with the reads, its data passes a
+single write data register at E4 that drives every bank, and it is written
+at E5. Target writes have the lowest priority.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks, resets and modes are listed below.
+
+==============  ============  ======================================================================
+Name            Kind          Value
+==============  ============  ======================================================================
+``clk``         clock port    1.0 GHz core clock
+``axi_clk``     clock port    500 MHz, rising edges aligned with every other ``clk`` rising edge
+``rst_n``       reset port    core domain, active low, synchronous, registered at entry
+``axi_rst_n``   reset port    AXI domain, active low, synchronous, registered at entry
+``func``        mode          ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns, ``scan_en`` = 0, ``test_mode`` = 0
+``shift``       mode          every clock 10 ns (100 MHz), ``scan_en`` = 1, ``test_mode`` = 1
+==============  ============  ======================================================================
+
+The AXI4-Lite slave and the staged configuration registers run on
+``axi_clk``. Status, counters and everything else run on ``clk``. Transfers
+between the two clocks are single-cycle synchronous paths timed by static
+timing analysis, with no synchronizer. Each ``axi_clk`` edge coincides with a
+``clk`` edge, so a path from ``clk`` to ``axi_clk`` has 1.0 ns and a path
+from ``axi_clk`` to ``clk`` has 1.0 ns.
+
+4.2 Crossings
+-------------
+
+Control crosses from ``axi_clk`` to ``clk`` as toggles. Each command
+(COMMIT, CLEAR_COUNTERS, CLEAR_ERRORS) flips a toggle flop in the AXI domain,
+and the core acts once when its copy differs, then loads the new value. The
+configuration values themselves are read by the core in the cycle that it
+acts on COMMIT. They are stable then, because a later AXI write to them
+cannot complete within one ``axi_clk`` cycle.
+
+While either registered reset is asserted, the core's copy of each toggle
+loads the AXI side's value instead of clearing. A reset of one domain
+therefore never replays or drops a command.
+
+4.3 Resets
+----------
+
+Both resets are synchronous and are registered by one flop at entry. The
+core reset is then passed on in two steps, so that no AXI transfer is
+accepted once the core logic behind it is in reset.
+
+* The registered core reset goes at once, as a level, to the AXI slave, which
+  holds AWREADY, WREADY and ARREADY low from its next ``axi_clk`` edge.
+* The core logic's own reset follows three ``clk`` cycles later. A write
+  accepted by the slave before AWREADY fell is therefore acted on by the core
+  before the core enters reset.
+* At release, the core logic leaves reset first and the slave releases its
+  ready signals once the core is out of reset.
+
+The effect of each reset alone is given below.
+
+==============  ==========================================================  ==========================================================
+Reset           Clears                                                      Keeps
+==============  ==========================================================  ==========================================================
+``rst_n``       stream positions and row sequences, line store and          the AXI registers (HEIGHT, DILATION, SHIFT), so software
+                reference bookkeeping, write queue, arbiter, pending and    must write COMMIT again before the next frame
+                active configuration, collector, status and counters
+``axi_rst_n``   AXI handshakes in progress, HEIGHT, DILATION and SHIFT      every core state, the frame in progress, the pending
+                                                                            configuration and the counters
+==============  ==========================================================  ==========================================================
+
+The ports held idle during each reset are listed in the interface document.
+The minimum assertion of ``rst_n`` is 4 ``clk`` cycles, so that the AXI
+domain sees the level at least once and the core reset lasts at least one
+cycle. The minimum assertion of ``axi_rst_n`` is 2 ``axi_clk`` cycles. The
+upstream blocks restart both streams at a frame boundary after ``rst_n``.
+
+4.4 Configuration commit
+------------------------
+
+Software writes HEIGHT, DILATION and SHIFT, then writes CONTROL.COMMIT. The
+core copies the three registers as one set into the pending configuration.
+The scheduler moves the pending set into its active set when it issues a
+frame's first group, and a frame never starts without a pending set. One set
+may be committed during the frame before it. A COMMIT that arrives while a
+set is still pending is dropped and sets STATUS.OVERRUN, so a set that the
+scheduler takes is always complete. A HEIGHT of 0 is committed as 1.
+
+4.5 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop (``SDFH`` cells, which have only QN, so chains
+invert). Scan flops have no asynchronous reset, so all resets are
+synchronous. Each chain stays in one clock domain, and chains are balanced
+to about 2,500 flops. The slice has two chains, which end on its
+``scan_out`` ports. The top has twelve, chains 0 to 10 on ``clk`` and chain
+11 on ``axi_clk``, and its ``clk`` chains pass through the slices' chains.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``corr_icg``, with SE
+driven by ``scan_en``, on the slice operand and reference registers, the
+bank output registers and the collector's group buffers. SRAM chip enables
+are held low while ``test_mode`` is 1. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, because an ICG whose SE is held at 1
+passes no edge in OpenSTA and would leave the gated registers untimed and
+without hold repair. Sign-off's ``shift`` mode holds both at 1.
+
+5 Partition
+===========
+
+The slice receives commands from the scheduler, reference writes from the
+reference distribution and read data from the crossbar, and returns one cost
+per tap cycle to the collector. Every slice port has a flop next to its pin,
+on both sides of the boundary where the top drives or samples it. The
+starting port budget is 550 ps of outside delay on inputs and 650 ps on
+outputs, and one set of budgets holds in all four placements.
+
+Inside the slice, a two-entry command queue feeds the tap sequencer, which
+turns each command into 25 read requests. The reference SRAM is read once per
+pixel into an operand register. Read data meets the operand in the dot
+product: 32 signed 8 x 8 products reduced with plain full adders, taking the
+sign bits as negatively weighted bits in inverted encoding ("An Efficient
+Universal Addition Scheme for All Hybrid-Redundant Representations with
+Weighted Bit-Set Encoding", section 5), then one carry-propagate add per tap,
+rounding, SHIFT and saturation.
+
+6 Floorplan
+===========
+
+6.1 Bands
+---------
+
+The die follows the data flow in four bands from south to north, as listed
+below. The stream switch abuts the south edge, and AXI4-Lite and scan enter
+on the west edge.
+
+================  ===========  =============================================================================
+Band              y (um)       Contents
+================  ===========  =============================================================================
+south band        0 to 30      stream skid registers, write queue, reference distribution, scheduler,
+                               collector, cost output registers
+slice row         30 to 185    ``u_slice0`` to ``u_slice3`` from west to east, channels of 10 um or less
+crossbar channel  185 to 235   request capture, arbiter (centre), level-1 halves, level-2 muxes,
+                               write holding register
+bank rows         235 to 345   banks 0 to 3 (lower row) and 4 to 7 (upper row), one bank pair above a slice
+================  ===========  =============================================================================
+
+A bank pair is an SRAM with orientation MY on the west and one with R0 on
+the east, pins facing a channel of about 15 um that holds the address
+register, the two-SRAM mux, the bank output register and the write data
+buffers. The upper row's outputs reach the channel over the lower row on M5
+and M7, which the SRAMs leave free. The crossbar channel is 50 um tall
+because the worst cut, beside a level-1 half, carries about 1,830 wires where
+the channel alone offers about 1,450 tracks. The rest use M6 over the slices
+and the lower bank row. Slices alternate R0 and MY. The die is about 350 x
+350 um, within the 1.2:1 limit on its aspect ratio.
+
+6.2 Partition outline
+---------------------
+
+Inside a slice both SRAMs are stacked along the west edge with orientation
+MY, pins facing east into the logic, because a channel between two facing
+SRAMs (about 10 um in a 77 um slice) cannot carry 256 read and 256 write
+wires on M3 and M5. The dot product fills the rest, nearest the ``rdrsp_``
+pins. ``rdreq_`` and ``rdrsp_`` pins are on the north edge, and ``refwr_``,
+``cmd_`` and ``tap_`` pins on the south edge. The outline follows 54%
+starting utilization and an aspect ratio of 1:2 (width to height). The
+derived size is recorded with the first synthesis in section 7.
+
+6.3 Layers and power
+--------------------
+
+Partitions route M1 to M5 and put their supply pins on M5. The top routes
+signals to M7 and crosses partitions on M6 and M7 only. The target write bus
+crosses the slice row on M7 to the banks. M8 and M9 carry the top's power
+mesh, with M5 straps over the SRAMs to reach their M4 pins. The static drop
+limit of 3% per rail is split into 2.0% for the top and 1.0% inside a slice.
+The top's supply sources are a bump array on M9 at a 50 um pitch. Each SRAM
+is taken as 1.5 mW.
+
+7 Size
+======
+
+Sizes are estimates until the first synthesis. The plan's estimates are
+listed below. Measured counts replace them in the run records.
+
+====================  ========  =====  ===================  ==========================
+Level                 Cells     SRAMs  Cell area (um2)      Outline
+====================  ========  =====  ===================  ==========================
+``corr_slice``        26,000    2      3,400                about 77 x 155 um
+``shannon_corr`` own  19,000    16     5,200                about 350 x 350 um die
+====================  ========  =====  ===================  ==========================
+
+The top's own logic is mostly registers: 2,048 bank output, 2,048 level-1,
+1,024 level-2, about 1,500 stream, 4,800 collector and 1,400 queue, arbiter
+and AXI flops, with 5,120 mux bits. The collector holds three group buffers
+rather than two, because a group buffer is held for about 50 cycles from
+issue to its last beat, twice the group time, and two would cap the rate
+near that of 50 cycles a group.
+
+8 Verification
+==============
+
+A Python reference model follows this specification. The self-checking
+testbench ``shannon_corr_tb`` drives the top and tests the slices where they
+stand. Its workload run sends three 64 x 32 frames with ring dilations 1, 2
+and 4 and a different SHIFT per frame, with the cost stream always ready,
+and prints ``FIGURE rate_pct``, the rate as a percentage of peak from the
+first target beat to the last cost beat. The bank read latency is measured
+by a project script that probes the slice ports. The row-slot protocol and
+the read pipeline are model-checked in Murphi. Each finding of the design
+review has its covering test or run in the review table.
