@@ -1,0 +1,57 @@
+=====================================
+Shannon-CORR Design Review
+=====================================
+
+The plan was reviewed against the requirements before design work started,
+and the specification was corrected for every finding. A second review of the
+plan added findings S1 to S4. Each finding keeps its row until the covering
+test or run exists and passes. Status is ``open`` until then, ``covered``
+once the named test or run passes, and ``miss`` when the test exists and
+fails.
+
+1 Findings
+==========
+
+The findings, their fixes and their covering tests or runs are listed below.
+Bench runs are named by their ``+test`` argument.
+
+====  ========  =========================================================  ==========================================================  =============================================  ========
+ID    Severity  Failing case                                               Fix                                                         Covered by                                     Status
+====  ========  =========================================================  ==========================================================  =============================================  ========
+R1    high      Four request credits cannot cover a credit loop of five     Eight credits per slice and an eight-entry queue per        slice assertion on ``rdreq_valid`` in every    open
+                or six cycles, so a group takes 31 to 38 cycles.           slice in the arbiter.                                       tap cycle; ``workload`` rate figure; read
+                                                                                                                                       pipeline Murphi model
+R2    high      A target row's slot depended on a HEIGHT not yet           Rows numbered by a sequence across frames, slot = sequence  ``backtoback`` (HEIGHT 32, 8, 20, 5); row-slot  open
+                shadowed, so a third frame's row 0 was filed as row 8      mod 16, and only the scheduler frames rows.                 Murphi model with two frames
+                of the second.
+R3    high      The start rule waited for rows 0 to 4, which a frame of    Row y starts once rows 0 to min(y + 4, HEIGHT - 1) are      ``heights`` with a watchdog; row-slot Murphi    open
+                one to four rows never has, so it deadlocked.              stored.                                                     model with HEIGHT 1 to 6
+R4    high      Command toggles went out of step when one domain was       The core's toggle copies load the AXI value during either   ``reset_core``, ``reset_axi``, ``reset_both``   open
+                reset alone, so a command replayed or was lost.            reset, and the slave holds its readies low during the
+                                                                           core reset.
+R5    high      Reference row s + 8 overwrote row s before its last        The buffer holds the row being read and seven ahead, and    ``refvalid``; slice assertion that no          open
+                pixels were read.                                          row r waits until row r - 8 has completed.                  reference word is rewritten before it is read
+R6    high      Two facing slice SRAMs left a 10.5 um channel for 528      Both SRAMs stacked on the slice's west edge, pins facing    slice global route overflow beside the SRAM    open
+                wires against about 380 tracks.                            east; the top's bank pair channel widened to 15 um.         pins; top global route around the bank pairs
+R7    medium    The cost bit formula put costs 16 to 24 beyond bit 255.    Cost t in beat t div 16 at bits 16 (t mod 16) + 15 to      ``distinct``                                   open
+                                                                           16 (t mod 16).
+R8    medium    A new SHIFT reached the slices while the previous frame's  Dilations and SHIFT travel with each command and its taps.   ``workload`` (last four pixels of each frame)   open
+                last group was in the pipeline.
+R9    medium    With ``scan_en`` held at 1 in the flow, gated registers    The flow leaves ``scan_en`` and ``test_mode`` free, and     CI flow check for unconstrained endpoints;     open
+                were untimed and not repaired for hold.                    only sign-off's ``shift`` mode holds them.                  ``shift`` hold at FF; scan shift simulation
+R10   medium    A 30 um crossbar channel gave about 1,450 tracks where     A 50 um channel with M6 over the slices and the lower bank  top global route with slice abstracts, beside  open
+                about 1,830 wires cross beside each level-1 half.          row; a die of about 350 x 350 um.                           both level-1 halves
+R11   medium    The top's own logic was undercounted.                      Size table corrected, and again from the first synthesis.   top synthesis with the slices as black boxes    open
+R12   low       With every ring at dilation 1, two banks are read in all   Eight-beat write queue issuing the oldest beat whose bank   ``dil1`` rate figure                           open
+                25 cycles of a group, and in-order writes barely keep up.  is free.
+S1    medium    Two adjacent scan flops under different clock gates with   Shift timing with ``scan_en`` and ``test_mode`` free at     placed-stage shift check; flat timing in        open
+                a short hold path are not timed if no mode clocks gated    placement and in flat timing, failing on any register
+                registers while shifting.                                  without a clock.                                            ``shift`` at SS and FF
+S2    high      Row y could start before its reference row was written,    Row y also waits until reference row y is complete.         ``reflate``; row-slot Murphi model             open
+                giving wrong costs with no error when the reference
+                stream runs late.
+S3    high      A frame could start between two AXI writes of its          Configuration is committed as one set by CONTROL.COMMIT,    ``reflate`` (split writes), ``axi``            open
+                configuration, or on reset values.                         and a frame starts only with a committed set.
+S4    high      A write accepted at the ``axi_clk`` edge after the core    The registered reset reaches the AXI slave first, and the   ``reset_core`` (write at the edge after the    open
+                reset asserted was answered OKAY and never acted.          core logic's reset follows three cycles later.              reset asserts)
+====  ========  =========================================================  ==========================================================  =============================================  ========

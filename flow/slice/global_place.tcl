@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl: timing-driven global placement and scan stitching
+# ----------------------------------------------------------------------------
+
+source   $::env(SLICE_FLOW)/load.tcl
+read_sdc $::env(SLICE_SDC)
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# Timing-driven placement buffers scan_en, which reaches every flop, as one
+# long chain. The repair stage builds its tree instead.
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# At the platform's density of 0.60 the routability loop diverged
+# (GPL-0305) on this netlist; 0.50 spreads the reduction tree further.
+global_placement \
+  -timing_driven \
+  -routability_driven \
+  -density 0.50
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Two chains of equal length, chain 0 on the west half of the flops and
+# chain 1 on the east half. Each runs north from its scan_in pin in the
+# west part of its half, snaking across bands 2.7 um tall, and returns south
+# in the east part to its scan_out pin. The order follows placement only.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set band  [expr {round(2.7 * $dbu)}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set half  [expr {([llength $flops] + 1) / 2}]
+
+proc snake {flops band north} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+  }
+  set order {}
+  set east_bound [expr {$north ? 1 : 0}]
+  foreach row [lsort -integer -[expr {$north ? "increasing" : "decreasing"}] [dict keys $rows]] {
+    set direction [expr {$east_bound ? "-increasing" : "-decreasing"}]
+    foreach flop [lsort -integer $direction -index 0 [dict get $rows $row]] {
+      lappend order [lindex $flop 2]
+    }
+    set east_bound [expr {!$east_bound}]
+  }
+  return $order
+}
+
+foreach chain {0 1} {
+  if {$chain == 0} {
+    set members [lrange $flops 0 [expr {$half - 1}]]
+  } else {
+    set members [lrange $flops $half end]
+  }
+  set split [expr {[llength $members] / 2}]
+  set order [concat \
+    [snake [lrange $members 0 [expr {$split - 1}]] $band 1] \
+    [snake [lrange $members $split end] $band 0]]
+
+  # scan_in feeds the first SI, each QN the next SI, the last QN scan_out
+  set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$source_net eq "NULL"} {
+    set source_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $source_net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $source_net
+    set output [$inst findITerm QN]
+    set source_net [$output getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      $output connect $source_net
+    }
+  }
+
+  # The RTL ties scan_out low. Move the port to the chain and drop the
+  # tie cell if it drives nothing else.
+  set port     [$block findBTerm "scan_out\[$chain\]"]
+  set tied_net [$port getNet]
+  $port disconnect
+  $port connect $source_net
+  if {$tied_net ne "NULL" && $tied_net ne $source_net} {
+    set loads 0
+    foreach iterm [$tied_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$tied_net getBTerms]] == 0} {
+      foreach iterm [$tied_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied_net
+    }
+  }
+  puts "global_place.tcl: chain $chain holds [llength $order] flops"
+}
+
+global_connect
+
+write_db $::env(SLICE_OUT)

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl: M1 and M2 rails, M5 straps and supply pins
+# ----------------------------------------------------------------------------
+
+read_db $::env(SLICE_IN)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The M5 straps are the slice's supply pins, which the top joins from M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset 0.3 -spacing 0.072
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# The core grid's M5 straps cross the SRAMs, whose supply pins are M4 bars
+# across their whole width, so one via layer joins them. The grid stops at
+# M5, where pdngen's default via arrays are clean; no -cut_pitch is needed.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_db $::env(SLICE_OUT)

@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# groute.tcl: global route check of the crossbar and bank channels
+# ----------------------------------------------------------------------------
+
+source flow/top/load.tcl
+source flow/top/bands.tcl
+
+set build  $::env(TOP_BUILD)
+set block  [ord::get_db_block]
+set report [open $build/4_groute_report.txt w]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The platform's 25% reduction on every layer. The route is judged, not
+# repaired: congestion stays in the result and is reported below.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+tee -file $build/4_groute_tool.txt -variable route_log {
+  global_route \
+    -allow_congestion \
+    -verbose \
+    -congestion_report_file $build/4_groute_congestion.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Overflow by layer
+# ----------------------------------------------------------------------------
+
+# The router's final table: layer, resource, demand, usage and overflow
+set table_rows 0
+set in_table   0
+foreach line [split $route_log "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set in_table 1
+  }
+  if {$in_table && [regexp {^\s*(M\d|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} \
+        $line -> layer resource demand usage horizontal vertical total]} {
+    puts $report [format "overflow %-5s resource %8d demand %8d usage %6.2f%% overflow %6d" \
+      $layer $resource $demand $usage $total]
+    incr table_rows
+  }
+}
+if {$table_rows == 0} {
+  error "groute.tcl: no final congestion table in the router's output"
+}
+
+# ----------------------------------------------------------------------------
+# Guides by layer
+# ----------------------------------------------------------------------------
+
+# Each net's guide boxes, in um, by layer
+set guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict lappend guides [[$guide getLayer] getName] [list \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+if {[dict size $guides] == 0} {
+  error "groute.tcl: the global route left no guides"
+}
+
+# Routes across a cut line: a vertical line at x (horizontal layers) or a
+# horizontal line at y (vertical layers), counted between low and high
+proc crossings {guides layer axis at low high} {
+  set count 0
+  if {![dict exists $guides $layer]} {
+    return 0
+  }
+  foreach box [dict get $guides $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$axis eq "x"} {
+      if {$x0 < $at && $x1 > $at && ($y0 + $y1) / 2 > $low && ($y0 + $y1) / 2 < $high} {
+        incr count
+      }
+    } else {
+      if {$y0 < $at && $y1 > $at && ($x0 + $x1) / 2 > $low && ($x0 + $x1) / 2 < $high} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Crossbar cuts (R10)
+# ----------------------------------------------------------------------------
+
+# The cuts stand at the west and east edges of each level-1 half, taken as
+# the span of the middle 90% of its registers, and at the die's centre.
+proc register_span {block prefix} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}*" [$inst getName]] &&
+        [string match "SDFH*" [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "groute.tcl: no registers under $prefix"
+  }
+  set xs [lsort -real $xs]
+  set count [llength $xs]
+  return [list [lindex $xs [expr {int(0.05 * $count)}]] [lindex $xs [expr {int(0.95 * $count)}]]]
+}
+
+set cuts {}
+foreach half {west east} {
+  lassign [register_span $block "u_xbar_${half}."] west_edge east_edge
+  lappend cuts "level-1 $half, west edge" [expr {$west_edge / $dbu}]
+  lappend cuts "level-1 $half, east edge" [expr {$east_edge / $dbu}]
+}
+lappend cuts "die centre" [expr {$die_width / 2}]
+
+# Band              low             high
+set cut_bands [list \
+  "slice row"       $slice_y        $crossbar_y \
+  "crossbar"        $crossbar_y     $lower_bank_y \
+  "lower bank row"  $lower_bank_y   [expr {$lower_bank_y + $sram_height}]]
+
+# Layer  track pitch (um)
+set horizontal {
+  M2     0.036
+  M4     0.048
+  M6     0.064
+}
+
+foreach {name x} $cuts {
+  puts $report [format "cut %-26s x = %8.3f um" $name $x]
+  set total 0
+  foreach {band low high} $cut_bands {
+    set line [format "  %-15s" $band]
+    foreach {layer pitch} $horizontal {
+      set count [crossings $guides $layer x $x $low $high]
+      set tracks [expr {int(($high - $low) / $pitch)}]
+      append line [format "  %s %5d of %5d tracks" $layer $count $tracks]
+      incr total $count
+    }
+    puts $report $line
+  }
+  puts $report [format "  all bands       %5d routes" $total]
+}
+
+# ----------------------------------------------------------------------------
+# Bank pairs (R6)
+# ----------------------------------------------------------------------------
+
+# Routes into each pair channel across its mouth, on the vertical layers
+# Layer  track pitch (um)
+set vertical {
+  M3     0.036
+  M5     0.048
+  M7     0.064
+}
+
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  regexp {pair\\?\[(\d)\\?\]\.u_bank\.u_(west|east)\.} [$inst getName] -> bank side
+  set box [$inst getBBox]
+  dict set channels $bank $side [list \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+foreach bank [lsort -integer [dict keys $channels]] {
+  set west_box [dict get $channels $bank west]
+  set east_box [dict get $channels $bank east]
+  set low  [lindex $west_box 2]
+  set high [lindex $east_box 0]
+  set y    [lindex $west_box 1]
+
+  set line [format "bank %d channel %.3f to %.3f um, mouth at y = %.3f um:" $bank $low $high $y]
+  foreach {layer pitch} $vertical {
+    set count  [crossings $guides $layer y [expr {$y + 0.5}] $low $high]
+    set tracks [expr {int(($high - $low) / $pitch)}]
+    append line [format "  %s %4d of %4d tracks" $layer $count $tracks]
+  }
+  puts $report $line
+}
+
+# Congestion markers near each pair: its SRAMs, channel and 5 um below
+set markers {}
+set channel [open $build/4_groute_congestion.rpt r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+    lappend markers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $layer]
+  }
+}
+close $channel
+puts $report [format "congestion markers %d in all" [llength $markers]]
+
+foreach bank [lsort -integer [dict keys $channels]] {
+  set west_box [dict get $channels $bank west]
+  set east_box [dict get $channels $bank east]
+  set x0 [lindex $west_box 0]
+  set x1 [lindex $east_box 2]
+  set y0 [expr {[lindex $west_box 1] - 5.0}]
+  set y1 [lindex $west_box 3]
+  set near {}
+  foreach marker $markers {
+    lassign $marker x y layer
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      dict incr near $layer
+    }
+  }
+  puts $report [format "bank %d congestion markers: %s" $bank [expr {[dict size $near] ? $near : "none"}]]
+}
+
+close $report
+puts [exec cat $build/4_groute_report.txt]
+
+write_db $::env(TOP_OUT)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The congestion map lives in this session's router, so both pictures are
+# taken here. About 0.3 um a pixel.
+if {![gui::enabled]} {
+  error "groute.tcl: the pictures need openroad -gui"
+}
+
+gui::fit
+gui::set_display_controls "*"                      visible false
+gui::set_display_controls "Layers/*"               visible true
+gui::set_display_controls "Instances/*"            visible true
+gui::set_display_controls "Instances/Physical/*"   visible false
+gui::set_display_controls "Shape Types/*"          visible true
+gui::set_display_controls "Shape Types/Routing/*"  visible false
+gui::set_display_controls "Misc/Instances/Names"   visible true
+gui::set_display_controls "Misc/Scale bar"         visible true
+gui::set_display_controls "Nets/*"                 visible false
+gui::set_display_controls "Nets/Power"             visible true
+gui::set_display_controls "Nets/Ground"            visible true
+save_image -resolution 0.3 $build/shannon_corr_place.png
+
+gui::set_display_controls "Nets/*"                          visible false
+gui::set_display_controls "Heat Maps/Routing Congestion"    visible true
+save_image -resolution 0.3 $build/shannon_corr_congestion.png

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# macros.tcl: slices in the slice row, bank pairs above them
+# ----------------------------------------------------------------------------
+
+read_db $::env(TOP_IN)
+source flow/top/bands.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macros by query
+# ----------------------------------------------------------------------------
+
+# Slices by instance name, SRAMs by their bank and side in the hierarchy
+set slices {}
+set srams  {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "corr_slice"} {
+    if {![regexp {^u_slice(\d)$} $name -> index]} {
+      error "macros.tcl: unexpected slice instance $name"
+    }
+    dict set slices $index $name
+  } elseif {$master eq "fakeram7_64x256"} {
+    if {![regexp {pair\\?\[(\d)\\?\]\.u_bank\.u_(west|east)\.} $name -> bank side]} {
+      error "macros.tcl: SRAM $name has no bank and side in its name"
+    }
+    dict set srams $bank $side $name
+  }
+}
+
+if {[dict size $slices] != 4} {
+  error "macros.tcl: expected four slices, found [dict size $slices]"
+}
+if {[dict size $srams] != 8} {
+  error "macros.tcl: expected eight banks, found [dict size $srams]"
+}
+
+# ----------------------------------------------------------------------------
+# Slice row
+# ----------------------------------------------------------------------------
+
+# Slices alternate R0 and MY, so neighbours face each other with like edges:
+# logic to logic across the channels of columns 0-1 and 2-3, SRAMs to SRAMs
+# across the middle one.
+foreach index [lsort [dict keys $slices]] {
+  set x [expr {$index * $column_pitch + $slice_channel / 2}]
+  set orientation [expr {$index % 2 ? "MY" : "R0"}]
+  place_macro -macro_name [dict get $slices $index] \
+    -location [list $x $slice_y] -orientation $orientation
+}
+
+# ----------------------------------------------------------------------------
+# Bank rows
+# ----------------------------------------------------------------------------
+
+# Bank k sits in column k mod 4, banks 0 to 3 in the lower row and 4 to 7 in
+# the upper one, so each level-1 half (banks 0, 1, 4, 5 and 2, 3, 6, 7) has
+# the two columns above its slices. The SRAM pins are on the LEF's west edge:
+# the west SRAM is mirrored so that both face the pair channel.
+foreach bank [lsort [dict keys $srams]] {
+  set column [expr {$bank % 4}]
+  set y      [expr {$bank < 4 ? $lower_bank_y : $upper_bank_y}]
+  set centre [expr {($column + 0.5) * $column_pitch}]
+
+  place_macro -macro_name [dict get $srams $bank west] -orientation MY \
+    -location [list [expr {$centre - $bank_channel / 2 - $sram_width}] $y]
+  place_macro -macro_name [dict get $srams $bank east] -orientation R0 \
+    -location [list [expr {$centre + $bank_channel / 2}] $y]
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts [format "macros.tcl: %-44s %-3s (%8.3f, %8.3f) to (%8.3f, %8.3f)" \
+    [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+write_db $::env(TOP_OUT)

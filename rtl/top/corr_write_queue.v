@@ -1,0 +1,206 @@
+// ----------------------------------------------------------------------------
+// corr_write_queue.v: eight-beat target write queue, oldest free bank first
+// ----------------------------------------------------------------------------
+
+module corr_write_queue (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         in_valid,
+  output reg          in_ready,
+  input  wire [255:0] in_data,
+
+  input  wire [15:0]  freed_rows,
+  input  wire [7:0]   request_set,
+
+  output wire         offer_valid,
+  output reg  [2:0]   offer_bank,
+  output reg  [6:0]   offer_word,
+  output reg  [255:0] write_data,
+
+  output reg  [15:0]  stored_rows
+);
+
+  localparam ENTRIES = 8;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  reg  [ENTRIES-1:0]     entry_valid;
+  wire [256*ENTRIES-1:0] entry_data;
+  wire [16*ENTRIES-1:0]  entry_row;
+  wire [6*ENTRIES-1:0]   entry_x;
+
+  // Age of each pair i < j, set when entry i was accepted before entry j
+  localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  reg [PAIRS-1:0] older;
+
+  reg [3:0]  count;
+  reg [15:0] beat_row;
+  reg [5:0]  beat_x;
+
+  integer i;
+  integer j;
+
+  // earlier[ENTRIES*j+i]: entry j was accepted before entry i
+  wire [ENTRIES*ENTRIES-1:0] earlier;
+
+  genvar first;
+  genvar second;
+  generate
+    for (first = 0; first < ENTRIES; first = first + 1) begin : age_row
+      assign earlier[ENTRIES*first+first] = 1'b0;
+      for (second = first + 1; second < ENTRIES; second = second + 1) begin : age_column
+        localparam PAIR = first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
+        assign earlier[ENTRIES*first+second] = older[PAIR];
+        assign earlier[ENTRIES*second+first] = ~older[PAIR];
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Offer: the oldest entry whose bank no arbiter queue head requests
+  // --------------------------------------------------------------------------
+  reg [ENTRIES-1:0] eligible;
+  reg [ENTRIES-1:0] select;
+  reg [ENTRIES-1:0] oldest;
+  reg [255:0]       select_data;
+  reg [15:0]        oldest_row;
+
+  always @(*) begin
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      eligible[i] = entry_valid[i] & ~request_set[entry_x[6*i+:3]];
+    end
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      select[i] = eligible[i];
+      oldest[i] = entry_valid[i];
+      for (j = 0; j < ENTRIES; j = j + 1) begin
+        select[i] = select[i] & ~(eligible[j] & earlier[ENTRIES*j+i]);
+        oldest[i] = oldest[i] & ~(entry_valid[j] & earlier[ENTRIES*j+i]);
+      end
+    end
+    offer_bank  = 3'd0;
+    offer_word  = 7'd0;
+    select_data = 256'd0;
+    oldest_row  = 16'd0;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      offer_bank  = offer_bank | ({3{select[i]}} & entry_x[6*i+:3]);
+      offer_word  = offer_word | ({7{select[i]}} & {entry_row[16*i+:4], entry_x[6*i+3+:3]});
+      select_data = select_data | ({256{select[i]}} & entry_data[256*i+:256]);
+      oldest_row  = oldest_row | ({16{oldest[i]}} & entry_row[16*i+:16]);
+    end
+  end
+
+  assign offer_valid = |eligible;
+
+  // E3 write data, registered with the grants
+  always @(posedge clk) begin
+    write_data <= select_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accept
+  // --------------------------------------------------------------------------
+  wire push      = in_valid & in_ready;
+  wire last_beat = push & (beat_x == 6'd63);
+
+  reg [ENTRIES-1:0] free_slot;
+
+  always @(*) begin
+    free_slot = {ENTRIES{1'b0}};
+    for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+      if (!entry_valid[i]) begin
+        free_slot = {ENTRIES{1'b0}};
+        free_slot[i] = 1'b1;
+      end
+    end
+  end
+
+  // Row n is accepted only while n < F + 16. The distance n - F is 0 to 16
+  // and shrinks by one when the last beat of a row is taken in this cycle.
+  wire [15:0] rows_ahead = beat_row - freed_rows;
+  wire        room_same  = (rows_ahead[15:4] == 12'd0);
+  wire        room_next  = room_same & (rows_ahead[3:0] != 4'd15);
+
+  wire [3:0] count_next = count + {3'd0, push} - {3'd0, offer_valid};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= {ENTRIES{1'b0}};
+      count       <= 4'd0;
+      beat_row    <= 16'd0;
+      beat_x      <= 6'd0;
+      in_ready    <= 1'b0;
+    end else begin
+      entry_valid <= (entry_valid & ~select) | ({ENTRIES{push}} & free_slot);
+      count       <= count_next;
+      in_ready    <= (count_next != 4'd8) & (last_beat ? room_next : room_same);
+      if (push) begin
+        beat_x <= beat_x + 6'd1;
+      end
+      if (last_beat) begin
+        beat_row <= beat_row + 16'd1;
+      end
+    end
+  end
+
+  // Each entry is clocked only when it is written
+  genvar slot;
+  generate
+    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : entry
+      wire        gated_clk;
+      reg [255:0] data;
+      reg [15:0]  row;
+      reg [5:0]   x;
+
+      corr_icg u_icg (
+        .clk         (clk),
+        .enable      (push & free_slot[slot]),
+        .scan_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        data <= in_data;
+        row  <= beat_row;
+        x    <= beat_x;
+      end
+
+      assign entry_data[256*slot+255:256*slot] = data;
+      assign entry_row[16*slot+15:16*slot]     = row;
+      assign entry_x[6*slot+5:6*slot]          = x;
+    end
+  endgenerate
+
+  // A new entry is younger than every other
+  always @(posedge clk) begin
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      for (j = i + 1; j < ENTRIES; j = j + 1) begin
+        if (push & free_slot[j]) begin
+          older[i*ENTRIES-i*(i+1)/2+j-i-1] <= 1'b1;
+        end else if (push & free_slot[i]) begin
+          older[i*ENTRIES-i*(i+1)/2+j-i-1] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stored rows
+  // --------------------------------------------------------------------------
+  // Index of the oldest beat not yet written, divided by 64. The count may
+  // lead the SRAM write edge (E5) by a cycle, which is safe because a read
+  // of the row reaches its SRAM edge at least eight cycles later.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stored_rows <= 16'd0;
+    end else if (entry_valid == {ENTRIES{1'b0}}) begin
+      stored_rows <= beat_row;
+    end else begin
+      stored_rows <= oldest_row;
+    end
+  end
+
+endmodule

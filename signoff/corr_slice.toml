@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# corr_slice.toml: sign-off configuration of the correlation slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/corr_slice.limits.toml"
+design  = "designs/corr_slice.json"
+
+[files]
+synth = "build/corr_slice/1_synth.v"
+odb   = "build/corr_slice/6_final.odb"
+gds   = "build/corr_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/corr_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/corr_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops and the chains are stitched after placement"
