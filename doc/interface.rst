@@ -81,9 +81,9 @@ Port                   Dir  Width  Description
 
 The slave takes one write and one read at a time. It accepts the write
 address and the write data independently, in either order or together, and
-performs the write once both are held. It answers with ``s_axi_bvalid`` one
-cycle after the write and accepts no new write address or data until the
-response has been taken. A read address is accepted when no read response is
+performs the write at the edge where the second of the two is accepted.
+``s_axi_bvalid`` rises from that edge, and no new write address or data is
+accepted until the response has been taken. A read address is accepted when no read response is
 waiting, and ``s_axi_rvalid`` rises in the next cycle with the data read at
 that edge. Address bits 1 and 0 are ignored. An address that no register
 occupies reads as zero, and a write to it has no effect. Both responses are
@@ -142,6 +142,8 @@ OVERRUN     sticky, a COMMIT was dropped because a set was pending
 STATUS and the counters live in the core domain and are read through a
 synchronous ``clk`` to ``axi_clk`` path. The counters wrap at 2^32.
 CLEAR_COUNTERS zeroes the three counters and CLEAR_ERRORS clears OVERRUN.
+When one CONTROL write carries COMMIT and CLEAR_ERRORS and the commit is
+dropped, OVERRUN is set again by the dropped commit.
 
 3 Partition ports
 =================
@@ -229,6 +231,15 @@ Reset           Held idle                                               First ac
 ``axi_rst_n``   AWREADY, WREADY, ARREADY, BVALID, RVALID low            AXI at the second ``axi_clk`` edge after ``axi_rst_n``
                                                                         rises (one edge for the entry flop)
 ==============  ======================================================  =======================================================
+
+Take the edge at which ``rst_n`` is first sampled low as k, and the edge at
+which it is first sampled high again as m. The last stream transfer can
+happen at edge k + 3, and the core logic is in reset from edge k + 4. The AXI
+slave takes no handshake after the first ``axi_clk`` edge later than k, and a
+write accepted before then acts in the core by edge k + 3. The first stream
+transfer after release can happen at edge m + 4. AWREADY, WREADY and ARREADY
+rise at the first ``axi_clk`` edge after m + 3, and the first AXI handshake
+can happen at the next ``axi_clk`` edge.
 
 A transfer whose handshake completed before a reset is kept, and one in
 progress is dropped. A stream beat accepted in the cycles between the

@@ -91,8 +91,11 @@ all four slices in the same cycle. A row is 16 groups and a frame is
 16 HEIGHT groups. The slices then run the same tap of neighbouring pixels in
 lock-step. At LANES = 32 every slice issues one read request per tap and
 computes one 32-lane dot product per cycle, so a group takes 25 cycles. The
-partition parameter LANES may be 16 or 32, and a tap then takes 32 / LANES
-cycles. The value built is given in section 7.
+requirements accept 16 to 32 lanes, and a tap would then take 32 / LANES
+cycles. ``corr_slice`` is built with LANES = 32 only (section 7 gives the
+reason from its cell count), and any other value stops elaboration, because
+with no ready at the partition boundary a slice of 16 lanes would have to
+buffer up to eight 256-bit responses that arbitration delays can bunch.
 
 2.2 Line store and bank mapping
 -------------------------------
@@ -439,12 +442,19 @@ Level                 Cells     SRAMs  Cell area (um2)      Outline
 ``shannon_corr`` own  19,000    16     5,200                about 350 x 350 um die
 ====================  ========  =====  ===================  ==========================
 
-The top's own logic is mostly registers: 2,048 bank output, 2,048 level-1,
-1,024 level-2, about 1,500 stream, 4,800 collector and 1,400 queue, arbiter
-and AXI flops, with 5,120 mux bits. The collector holds three group buffers
-rather than two, because a group buffer is held for about 50 cycles from
-issue to its last beat, twice the group time, and two would cap the rate
-near that of 50 cycles a group.
+The first synthesis of each level replaced these estimates. ``corr_slice``
+at LANES = 32 has about 15,300 cells and 2,265 flops, and LANES = 16 would
+halve the dot product, so LANES = 32 is the value nearest the planned
+26,000 cells. The slice stays below the plan's count because the plain
+full-adder reduction of 2,048 partial-product bits needs fewer cells than the
+plan allowed. The top's own logic has about 37,000 cells and 16,600 flops,
+well above the requirements' 19,000, because the plan's register count left
+out the write queue's eight 256-bit entries (about 2,560 flops with their
+tags), the 1,024 reference write port flops and the 512 write data flops at
+E3 and E4, and because the collector holds three group buffers rather than
+two (4,800 flops). A group buffer is held for about 50 cycles from issue to
+its last beat, twice the group time, and two buffers would cap the rate near
+one group in 50 cycles. The run records give the measured counts.
 
 8 Verification
 ==============

@@ -37,9 +37,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk flow/top/synth_hook.tcl fl
 
 # The abstract comes from the slice's placed database, with a typical model
 # beside the two that the flow reads, since sign-off asks for one. Until the
-# placed database exists,
-# the floorplan runs on an outline view that the slice's own floorplan, pin
-# and grid scripts build around its RTL ports.
+# placed database exists, the floorplan runs on an outline view that the
+# slice's own floorplan, pin and grid scripts build around its RTL ports.
 TOP_SLICE_PLACED := build/corr_slice/3_3_detail_place.odb
 TOP_ABSTRACT     := $(TOP_BUILD)/abstract
 TOP_SLICE_VIEWS  := $(TOP_ABSTRACT)/corr_slice.lef \

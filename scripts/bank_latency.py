@@ -8,6 +8,7 @@ import json
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT    = Path(__file__).resolve().parent.parent
@@ -34,13 +35,19 @@ OTHER_LINE = re.compile(r"^zero reads (\d+) contended reads (\d+) orphan respons
 
 
 def design_files():
+    """RTL files of design.json and the simulation models of its macros."""
     design = ROOT / "design.json"
     if not design.is_file():
         raise SystemExit("bank_latency: no files given and no design.json")
-    files = json.loads(design.read_text()).get("files") or []
+    settings = json.loads(design.read_text())
+    files = [ROOT / name for name in settings.get("files") or []]
     if not files:
         raise SystemExit("bank_latency: design.json lists no files")
-    return [ROOT / name for name in files]
+    config = ROOT / "signoff" / f"{settings['top']}.toml"
+    if config.is_file():
+        for macro in tomllib.loads(config.read_text()).get("macro", []):
+            files += [ROOT / name for name in macro.get("model", [])]
+    return files
 
 
 def read_list(path):

@@ -16,7 +16,6 @@ proc fail {message} {
 source $::env(SLICE_FLOW)/load.tcl
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Constraints read cleanly

@@ -165,9 +165,12 @@ module shannon_corr_tb;
       $display("ERROR at %0t: %s", $realtime, message);
   endtask
 
+  // The first error is the reason given, since later ones often follow from it
   task automatic fail_now(input string message);
     $display("ERROR at %0t: %s", $realtime, message);
-    $display("BENCH FAIL %s", message);
+    if (errors == 0)
+      first_error = message;
+    $display("BENCH FAIL %s", first_error);
     $finish;
   endtask
 
@@ -841,6 +844,9 @@ module shannon_corr_tb;
         if (!(address_done && data_done))
           report_error($sformatf("write response at edge %0d before the write to 0x%03x was complete",
                                  axi_edge_number, address));
+        else if (axi_edge_number != (last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge) + 2)
+          report_error($sformatf("write to 0x%03x completed at edge %0d answered at edge %0d, not in the next cycle",
+                                 address, last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge, axi_edge_number));
         if (b_resp_seen != 2'b00)
           report_error($sformatf("BRESP %0d for the write to 0x%03x", b_resp_seen, address));
         response_done = 1'b1;
@@ -1048,8 +1054,8 @@ module shannon_corr_tb;
     check_on = 1'b0;
     stream_until = a0 + 4;
     stream_from = 32'h7FFF_FFFF;
-    add_window(a0 + 5, reset_r0 + 3, STREAM_PORTS);
-    add_window(reset_x1 + 1, reset_r0 + 3, PORT_AXI_READY);
+    add_window(a0 + 4, reset_r0 + 3, STREAM_PORTS);
+    add_window(reset_x1 + 1, first_axi_edge_after(reset_r0 + 3), PORT_AXI_READY);
 
     wait_until_edge(reset_r0 - 1);
     rst_n = 1'b1;
@@ -1116,11 +1122,14 @@ module shannon_corr_tb;
   endtask
 
   task automatic report_frames();
-    for (int frame = 0; frame < exp_frames; frame++)
+    string state;
+
+    for (int frame = 0; frame < exp_frames; frame++) begin
+      state = exp_done_edge[frame] >= 0 ? "complete" : "incomplete";
       $display("frame %0d: HEIGHT %0d DILATION 0x%02x SHIFT %0d, %0d mismatches, %0d in its last four pixels, %s",
                total_frames + frame, exp_height[frame], exp_dilation[frame], exp_shift[frame],
-               exp_mismatches[frame], exp_tail_mismatches[frame],
-               exp_done_edge[frame] >= 0 ? "complete" : "incomplete");
+               exp_mismatches[frame], exp_tail_mismatches[frame], state);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1494,8 +1503,18 @@ module shannon_corr_tb;
     check_register(REG_STATUS, STATUS_OVERRUN, "STATUS after the frame");
     check_counters(frames_done, pixels_done, stall_cycles, "after one frame");
     $display("axi: first frame done with %0d stall cycles", stall_cycles);
+
+    // COMMIT with CLEAR_ERRORS, taken and then dropped
+    axi_write(REG_HEIGHT, 32'h2);
+    axi_write(REG_DILATION, 32'h05);
+    axi_write(REG_SHIFT, 32'h4);
+    axi_write(REG_CONTROL, 32'h5);
+    push_frame(reg_height, reg_dilation, reg_shift);
+    check_register(REG_STATUS, STATUS_PENDING, "STATUS after COMMIT and CLEAR_ERRORS");
+    axi_write(REG_CONTROL, 32'h5);
+    check_register(REG_STATUS, STATUS_PENDING | STATUS_OVERRUN, "STATUS after a dropped COMMIT with CLEAR_ERRORS");
     axi_write(REG_CONTROL, 32'h4);
-    check_register(REG_STATUS, 32'h0, "STATUS after CLEAR_ERRORS");
+    check_register(REG_STATUS, STATUS_PENDING, "STATUS after CLEAR_ERRORS");
     axi_write(REG_CONTROL, 32'h2);
     frames_done = 0;
     pixels_done = 0;
@@ -1503,7 +1522,6 @@ module shannon_corr_tb;
     check_counters(0, 0, 0, "after CLEAR_COUNTERS");
 
     // CLEAR_COUNTERS in mid-frame
-    configure(2, 'h05, 4);
     add_rows(2);
     wait_pixels(40, 2000);
     axi_write(REG_CONTROL, 32'h2);
@@ -2016,6 +2034,7 @@ module shannon_corr_tb;
 
     // Rows stored after a core reset wait for COMMIT
     wait_cycles(20);
+    report_frames();
     a0 = clk_edges + 3;
     core_reset_at(a0, 4, 3);
     wait_cycles(1500);

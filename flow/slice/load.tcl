@@ -7,6 +7,10 @@ set lib_dir      $platform_dir/lib/NLDM
 
 source $platform_dir/liberty_suppressions.tcl
 
+# The fast RVT SIMPLE library has XOR and XNOR arcs that the slow one lacks.
+# Timing keeps the slow library's arcs, so the extra ones are only noise.
+suppress_message STA 1111
+
 define_corners slow fast
 
 # Corner  process

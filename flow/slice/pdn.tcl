@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The core grid's M5 straps cross the SRAMs, whose supply pins are M4 bars
 # across their whole width, so one via layer joins them. The grid stops at
-# M5, where pdngen's default via arrays are clean; no -cut_pitch is needed.
+# M5, below the M6 to M7 and M8 to M9 vias that need a -cut_pitch.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo {2.16 2.16 2.16 2.16}
 

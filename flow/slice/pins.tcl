@@ -104,7 +104,9 @@ proc place_edge {names west east y} {
   puts [format "pins.tcl: %d pins from x = %.3f um, every %d tracks" $count $start $step]
 }
 
-place_edge $north $core_west  $core_east $die_north
-place_edge $south $south_west $core_east 0
+# Pin centres lie half a pin length inside the die edge
+set inset [expr {[lindex $pin_size 1] / 2}]
+place_edge $north $core_west  $core_east [expr {$die_north - $inset}]
+place_edge $south $south_west $core_east $inset
 
 write_db $::env(SLICE_OUT)

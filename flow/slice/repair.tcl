@@ -36,7 +36,6 @@ proc halve {loads limit} {
 }
 
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]

@@ -106,16 +106,16 @@ proc path_table {title args} {
   line "%9s %6s  %-50s %s" "Slack" Depth Startpoint Endpoint
   foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 15 \
                       -endpoint_path_count 1 -sort_by_slack {*}$args] {
-    set pins  [[$path_end path] pins]
+    set start [get_property $path_end startpoint]
     set cells {}
-    foreach pin [lrange $pins 1 end-1] {
-      set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach point [lrange [get_property $path_end points] 1 end-1] {
+      set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
       if {$cell ni $cells} {
         lappend cells $cell
       }
     }
     line "%9.1f %6d  %-50s %s" [expr {[$path_end slack] * 1e12}] [llength $cells] \
-      [get_full_name [lindex $pins end]] [get_full_name [$path_end pin]]
+      [get_full_name $start] [get_full_name [$path_end pin]]
   }
 }
 

@@ -228,12 +228,13 @@ write_db $::env(TOP_OUT)
 # ----------------------------------------------------------------------------
 
 # The congestion map lives in this session's router, so both pictures are
-# taken here. About 0.3 um a pixel.
+# taken here, at 0.3 um a pixel. Off screen the view has no size, so each
+# picture names the die as its area.
 if {![gui::enabled]} {
   error "groute.tcl: the pictures need openroad -gui"
 }
+set die_box [list 0 0 $die_width $die_height]
 
-gui::fit
 gui::set_display_controls "*"                      visible false
 gui::set_display_controls "Layers/*"               visible true
 gui::set_display_controls "Instances/*"            visible true
@@ -245,8 +246,8 @@ gui::set_display_controls "Misc/Scale bar"         visible true
 gui::set_display_controls "Nets/*"                 visible false
 gui::set_display_controls "Nets/Power"             visible true
 gui::set_display_controls "Nets/Ground"            visible true
-save_image -resolution 0.3 $build/shannon_corr_place.png
+save_image -area $die_box -resolution 0.3 $build/shannon_corr_place.png
 
 gui::set_display_controls "Nets/*"                          visible false
 gui::set_display_controls "Heat Maps/Routing Congestion"    visible true
-save_image -resolution 0.3 $build/shannon_corr_congestion.png
+save_image -area $die_box -resolution 0.3 $build/shannon_corr_congestion.png

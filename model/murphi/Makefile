@@ -58,4 +58,4 @@ $(MODELS): %: $(BUILD)/%
 	echo "$*: PASS,$$summary"
 
 clean:
-	rm -rf $(BUILD)
+	rm -f $(foreach model,$(MODELS),$(BUILD)/$(model) $(BUILD)/$(model).c $(BUILD)/$(model).log)

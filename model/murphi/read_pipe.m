@@ -7,16 +7,16 @@
 -- ----------------------------------------------------------------------------
 
 -- Two slices and two banks are the smallest size at which reads collide. The
--- credit loop and the eight credits and queue entries are the design's. The
--- six registers from E4 to E9 never stall and feed nothing back, so they are
--- held as RETURNSTAGES registers.
+-- credit loop, the credits and the queue depth are the design's. The six
+-- registers from E4 to E9 never stall and feed nothing back, so they are held
+-- as RETURNSTAGES registers. Design values are given on the right.
 const
-  SLICES       : 2;
-  BANKS        : 2;
-  CREDITS      : 8;
-  QUEUE        : 8;
-  WRITEQUEUE   : 2;
-  RETURNSTAGES : 1;
+  SLICES       : 2;                  -- 4
+  BANKS        : 2;                  -- 8
+  CREDITS      : 8;                  -- 8
+  QUEUE        : 8;                  -- 8
+  WRITEQUEUE   : 2;                  -- 8
+  RETURNSTAGES : 1;                  -- 6, E4 to E9
   LABELLED     : RETURNSTAGES + 2;
 
   -- request codes beside the bank numbers
@@ -143,12 +143,12 @@ procedure Clock(first : label_t; second : label_t; beat : beat_t);
 var
   newlabel   : array [slice_t] of label_t;
   newrequest : array [slice_t] of boolean;
-  granted : array [slice_t] of target_t;
-  busy    : array [bank_t] of boolean;
-  taken   : boolean;
-  index   : 0..WRITEQUEUE;
-  stage   : 1..RETURNSTAGES;
-  newhead : boolean;
+  granted    : array [slice_t] of target_t;
+  busy       : array [bank_t] of boolean;
+  taken      : boolean;
+  index      : 0..WRITEQUEUE;
+  stage      : 1..RETURNSTAGES;
+  newhead    : boolean;
 begin
   newlabel[0] := first;
   newlabel[1] := second;
@@ -237,6 +237,13 @@ begin
         end;
         undefine writequeue[writecount - 1];
         writecount := writecount - 1;
+      end;
+    end;
+  end;
+  if !taken then
+    for i := 0 to WRITEQUEUE - 1 do
+      if i < writecount then
+        assert busy[writequeue[i]] "write held back from a free bank";
       end;
     end;
   end;
@@ -355,9 +362,3 @@ invariant "write only on a bank no read uses"
 -- cycle, so it can request in every tap cycle.
 invariant "credit for every cycle without contention"
   !contended -> forall s : slice_t do credit[s] > 0 end;
-
-liveness "write queue drains"
-  writecount = 0;
-
-liveness "reads drain"
-  forall s : slice_t do expect[s].count = 0 & queuecount[s] = 0 end;

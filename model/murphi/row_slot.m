@@ -6,19 +6,19 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 
--- The design has 16 slots, a reach of 4 and 8 reference rows. The model keeps
--- the form of every rule and scales all three together, so a frame of five or
--- six rows reuses slots.
+-- Slots, reach and reference rows are scaled together and keep the form of
+-- every rule, so frames of five or six rows reuse slots. Design values are
+-- given on the right.
 const
-  SLOTS      : 4;
-  REACH      : 1;
-  REFROWS    : 2;
-  GROUPS     : 2;
-  BEATS      : 2;
-  WRITEQUEUE : 2;
-  COMMANDS   : 2;
-  GROUPBUFS  : 3;
-  SLICES     : 4;
+  SLOTS      : 4;                    -- 16
+  REACH      : 1;                    -- 4, rows y - 4 to y + 4
+  REFROWS    : 2;                    -- 8
+  GROUPS     : 2;                    -- 16 groups per row
+  BEATS      : 2;                    -- 64 target beats per row
+  WRITEQUEUE : 2;                    -- 8
+  COMMANDS   : 2;                    -- 2 command credits per slice
+  GROUPBUFS  : 3;                    -- 3 collector group buffers
+  SLICES     : 4;                    -- 4
   MAXHEIGHT  : 6;
   FRAMES     : 2;
   MAXROWS    : FRAMES * MAXHEIGHT;
@@ -338,8 +338,9 @@ end;
 -- Reference writer
 -- ----------------------------------------------------------------------------
 
--- The four words of a group, one per slice, are written in one step. That
--- is the earliest each slice can see them, so it bounds every later order.
+-- The four words of a group, one per slice, are written in one step as soon
+-- as the stream allows. A later write to any slice only eases its ownership
+-- check, and no row is read before all four words are in.
 rule "reference write"
   refwords < TotalRows() * GROUPS &
   refwords / GROUPS < completed + REFROWS
