@@ -23,6 +23,28 @@ name = "shift"
 sdc  = ["flow/corr_slice.sdc"]
 
 # ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+
+# One set for all four placements: outside delay from the top's port flops
+# and wires, counted from the mean clock arrival.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.65]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
 

@@ -29,8 +29,9 @@ tee -file $build/4_groute_tool.txt -variable route_log {
 # ----------------------------------------------------------------------------
 
 # The router's final table: layer, resource, demand, usage and overflow
-set table_rows 0
-set in_table   0
+set table_rows     0
+set in_table       0
+set total_overflow -1
 foreach line [split $route_log "\n"] {
   if {[string match "*Final congestion report*" $line]} {
     set in_table 1
@@ -39,10 +40,13 @@ foreach line [split $route_log "\n"] {
         $line -> layer resource demand usage horizontal vertical total]} {
     puts $report [format "overflow %-5s resource %8d demand %8d usage %6.2f%% overflow %6d" \
       $layer $resource $demand $usage $total]
+    if {$layer eq "Total"} {
+      set total_overflow $total
+    }
     incr table_rows
   }
 }
-if {$table_rows == 0} {
+if {$table_rows == 0 || $total_overflow < 0} {
   error "groute.tcl: no final congestion table in the router's output"
 }
 
@@ -189,16 +193,25 @@ foreach bank [lsort -integer [dict keys $channels]] {
   puts $report $line
 }
 
-# Congestion markers near each pair: its SRAMs, channel and 5 um below
+# Congestion markers near each pair: its SRAMs, channel and 5 um below. The
+# router writes the marker file only when some edge overflows.
 set markers {}
-set channel [open $build/4_groute_congestion.rpt r]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
-        $line -> x0 y0 x1 y1 layer]} {
-    lappend markers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $layer]
+set marker_file $build/4_groute_congestion.rpt
+if {[file exists $marker_file]} {
+  set channel [open $marker_file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+          $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $layer]
+    }
   }
+  close $channel
+} elseif {$total_overflow > 0} {
+  error "groute.tcl: $total_overflow overflows but no marker file"
 }
-close $channel
+if {$total_overflow > 0 && [llength $markers] == 0} {
+  error "groute.tcl: $total_overflow overflows but no marker could be read"
+}
 puts $report [format "congestion markers %d in all" [llength $markers]]
 
 foreach bank [lsort -integer [dict keys $channels]] {

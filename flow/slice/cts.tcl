@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: register clock tree and repair after it
+# ----------------------------------------------------------------------------
+
+source   $::env(SLICE_FLOW)/load.tcl
+read_sdc $::env(SLICE_SDC)
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# The platform estimates clock wires at 51 ohm/um, while the trunks run on
+# M5 at 19, so the tree is sized against M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the two SRAMs a macro tree of their own, which
+# clocks them well before the flops around them. They are taken off the net
+# here and hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf              BUFx12f_ASAP7_75t_L \
+  -buf_list              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets are those of the ungated tree that clock scan flops, found by
+# following buffers from the original clock net. Each SRAM joins the leaf
+# whose driver lies nearest its clock pin.
+proc ungated_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops   0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  set leaves [ungated_leaves $root]
+  if {![llength $leaves]} {
+    error "cts.tcl: no leaf of [$root getName] clocks a flop"
+  }
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest  ""
+  set distance ""
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance eq "" || $d < $distance} {
+      set nearest  $net
+      set distance $d
+    }
+  }
+  $pin connect $nearest
+  puts [format "cts.tcl: %s/clk on %s, %.1f um from its driver" \
+    [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC read again puts the port delays on the registers' mean clock
+# arrival, now that the tree gives one.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold  -scenes fast
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# Setup is repaired at the slow corner and hold at both. The SRAM inputs
+# need 50 ps of hold, and the top sees 4 to 6 ps less hold inside a block
+# than the block alone, so the margin is 20 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold  -hold_margin  20
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+write_db $::env(SLICE_OUT)
