@@ -240,9 +240,22 @@ bank and is granted as soon as it reaches the head. Its response carries a
 valid with undefined data, which the slice replaces by zero.
 
 A credit is returned at the grant (E3), through a flop above the slice and
-the slice's port flop, so it comes back five or six cycles after it is spent
-and eight credits let a slice request in every tap cycle. No ready crosses a
-partition boundary.
+the slice's port flop. A request for an out-of-frame tap returns its credit
+the same way. The slice can spend a returned credit in the cycle that it
+reaches the port flop, so without contention a credit is spent again six
+cycles after it was spent, and eight credits leave two cycles of slack for
+lost arbitrations. The read-pipeline model checks a loop one cycle longer,
+in which seven credits are the least that sustain a request in every cycle.
+Each slice can have up to 14 reads between its request flop and its input
+register (eight before the grant and six after it), so its tap-information
+FIFO holds 16 entries. No ready crosses a partition boundary.
+
+Without contention every bank is free in one of any two consecutive groups,
+because the centre taps of neighbouring groups read complementary sets of
+four banks. A target write therefore waits at most about two groups for its
+bank. The arbiter does not bound the wait of a write beside a read that keeps
+its bank busy, and that case needs the slices out of lock-step, which the
+scheduler never causes.
 
 3.3 Write path
 --------------

@@ -1198,6 +1198,59 @@ module shannon_corr_tb;
     check_idle(200, $sformatf("STATUS idle after the frame of HEIGHT %0d", height_register));
   endtask
 
+  task automatic wait_rows_taken(input int rows, input int limit);
+    int start;
+
+    start = clk_edges;
+    while (tgt_next < rows * WIDTH || ref_next < rows * WIDTH) begin
+      drive_point();
+      if (clk_edges - start > limit)
+        fail_now($sformatf("watchdog: %0d target and %0d reference beats of %0d rows taken after %0d cycles",
+                           tgt_next, ref_next, rows, limit));
+    end
+  endtask
+
+  // Rows sent with test_mode high are taken and counted, but their SRAM
+  // writes are held off. Their words then keep target row n - 16 (slot n mod
+  // 16) and reference row r - 8 (word r mod 8), which the next frame reads.
+  task automatic suppressed_rows_case();
+    int first_row;
+    int lead;
+    int held_row;
+
+    first_row = next_first_row;
+    lead = (31 - first_row % 16) % 16;
+    held_row = first_row + lead;
+    if (lead > 5 || held_row < 16)
+      fail_now($sformatf("test_mode case: no pair of rows at slots 15 and 0 within reach of row %0d", first_row));
+
+    // Rows before the pair, stored normally
+    add_rows(lead);
+    wait_rows_taken(held_row, 2000);
+    wait_cycles(40);
+
+    // Slots 15 and 0 lie in both SRAMs of every bank, and two rows in both of each slice
+    test_mode = 1'b1;
+    add_rows(2);
+    wait_rows_taken(held_row + 2, 2000);
+    wait_cycles(40);
+    test_mode = 1'b0;
+    $display("test_mode: rows %0d and %0d taken with test_mode high, released at edge %0d",
+             held_row, held_row + 1, clk_edges);
+    for (int row = held_row; row < held_row + 2; row++)
+      for (int x = 0; x < WIDTH; x++) begin
+        tgt_pix[row * WIDTH + x] = tgt_pix[(row - 16) * WIDTH + x];
+        ref_pix[row * WIDTH + x] = ref_pix[(row - 8) * WIDTH + x];
+      end
+
+    // One frame over the pair and two rows after it
+    check_register(REG_STATUS, 32'h0, "STATUS after rows taken with test_mode high");
+    configure(lead + 4, 'h24, 5);
+    add_rows(2);
+    wait_drained(4000);
+    check_idle(200, "STATUS idle after the frame over rows taken with test_mode high");
+  endtask
+
   task automatic test_heights();
     int heights[6];
 
@@ -1227,6 +1280,7 @@ module shannon_corr_tb;
     end
     wait_drained(8000);
     check_idle(200, "STATUS idle after the back-to-back frames");
+    suppressed_rows_case();
     report_frames();
   endtask
 
@@ -1550,6 +1604,110 @@ module shannon_corr_tb;
       report_error($sformatf("STATUS 0x%x after the second frame", status));
   endtask
 
+  // A second address or data beat offered while the first write waits for its
+  // other half must stay unaccepted until the first response is taken
+  task automatic held_half_case(input bit address_first);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    string       half;
+    bit          second_offered;
+    bit          second_taken;
+    int          second_edge;
+    int          response_edge;
+    int          responses;
+    int          waited;
+
+    first_data = address_first ? 32'h0A1 : 32'h0C3;
+    second_data = address_first ? 32'h02B : 32'h016;
+    half = address_first ? "address" : "data";
+    s_axi_bready = 1'b1;
+    s_axi_awaddr = REG_HEIGHT;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = address_first;
+    s_axi_wvalid = !address_first;
+    waited = 0;
+    do begin
+      axi_edge();
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT)
+        fail_now($sformatf("first write %s alone not accepted", half));
+    end while (!(address_first ? aw_hs : w_hs));
+
+    // Second write's half offered with the first write's other half withheld
+    if (address_first)
+      s_axi_awaddr = REG_DILATION;
+    else
+      s_axi_wdata = second_data;
+    second_taken = 1'b0;
+    second_edge = 0;
+    repeat (4) begin
+      axi_edge();
+      if (address_first ? aw_hs : w_hs) begin
+        report_error($sformatf("second write %s accepted at edge %0d while the first write waits for its other half",
+                               half, axi_edge_number));
+        second_taken = 1'b1;
+        second_edge = axi_edge_number;
+        if (address_first)
+          s_axi_awvalid = 1'b0;
+        else
+          s_axi_wvalid = 1'b0;
+      end
+    end
+
+    // First write completed, then the second one's other half after its response
+    if (address_first) begin
+      s_axi_wdata = first_data;
+      s_axi_wvalid = 1'b1;
+    end
+    else begin
+      s_axi_awaddr = REG_HEIGHT;
+      s_axi_awvalid = 1'b1;
+    end
+    second_offered = 1'b0;
+    responses = 0;
+    response_edge = 0;
+    waited = 0;
+    while (responses < 2) begin
+      axi_edge();
+      if (b_hs) begin
+        responses = responses + 1;
+        if (responses == 1)
+          response_edge = axi_edge_number;
+      end
+      if ((address_first ? aw_hs : w_hs) && !second_taken) begin
+        second_taken = 1'b1;
+        second_edge = axi_edge_number;
+      end
+      if (aw_hs)
+        s_axi_awvalid = 1'b0;
+      if (w_hs)
+        s_axi_wvalid = 1'b0;
+      if (responses == 1 && !second_offered) begin
+        second_offered = 1'b1;
+        if (address_first) begin
+          s_axi_wdata = second_data;
+          s_axi_wvalid = 1'b1;
+        end
+        else begin
+          s_axi_awaddr = REG_DILATION;
+          s_axi_awvalid = 1'b1;
+        end
+      end
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT)
+        fail_now($sformatf("two writes with the first %s held not completed (%0d responses)", half, responses));
+    end
+    if (second_edge <= response_edge)
+      report_error($sformatf("second write %s accepted at edge %0d, first write response taken at edge %0d",
+                             half, second_edge, response_edge));
+
+    shadow_write(REG_HEIGHT, first_data, 4'hF);
+    shadow_write(REG_DILATION, second_data, 4'hF);
+    check_register(REG_HEIGHT, first_data, {"HEIGHT from the first of two writes, ", half, " held"});
+    check_register(REG_DILATION, second_data, {"DILATION from the second of two writes, ", half, " held"});
+  endtask
+
   task automatic test_axi_timing();
     bit reached;
     bit address_done;
@@ -1663,6 +1821,10 @@ module shannon_corr_tb;
     check_register(REG_SHIFT, 32'h3, "SHIFT written address first");
     axi_write(REG_SHIFT, 32'h9, 4'hF, 2);
     check_register(REG_SHIFT, 32'h9, "SHIFT written data first");
+
+    // Second write offered while the first one's address or data is held
+    held_half_case(1'b0);
+    held_half_case(1'b1);
 
     // Write response held back
     s_axi_bready = 1'b0;

@@ -44,10 +44,13 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Leaf nets are those of the ungated tree that clock scan flops, found by
-# following buffers from the original clock net. Each SRAM joins the leaf
-# whose driver lies nearest its clock pin.
+# following buffers from the original clock net. Each SRAM joins the net
+# that drives the leaf buffer nearest its clock pin, one level above the
+# flops. On the leaf itself it was clocked 40 ps after them at the fast
+# corner, which turned its 50 ps hold into about 100 ps of hold buffers on
+# every data input.
 proc ungated_leaves {root} {
-  set leaves {}
+  set leaves  {}
   set pending [list $root]
   while {[llength $pending]} {
     set net     [lindex $pending 0]
@@ -86,19 +89,24 @@ foreach entry $sram_clocks {
   set distance ""
   foreach net $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance eq "" || $d < $distance} {
-      set nearest  $net
+      set nearest  $driver
       set distance $d
     }
   }
-  $pin connect $nearest
-  puts [format "cts.tcl: %s/clk on %s, %.1f um from its driver" \
-    [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  if {$nearest eq ""} {
+    error "cts.tcl: no buffered leaf of [$root getName] for [[$pin getInst] getName]"
+  }
+  set parent [[[$nearest getInst] findITerm A] getNet]
+  $pin connect $parent
+  puts [format "cts.tcl: %s/clk on %s, above %s at %.1f um" \
+    [[$pin getInst] getName] [$parent getName] [[$nearest getInst] getName] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # ----------------------------------------------------------------------------

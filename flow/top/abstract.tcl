@@ -9,6 +9,25 @@ set out_dir $::env(ABSTRACT_DIR)
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 
+# A view is replaced only when its text changes, so a slice run that leaves
+# the view as it was does not rebuild the top from its floorplan on.
+proc install_view {scratch target} {
+  if {[file exists $target]} {
+    set channel [open $scratch r]
+    set new [read $channel]
+    close $channel
+    set channel [open $target r]
+    set old [read $channel]
+    close $channel
+    if {$new eq $old} {
+      file delete $scratch
+      puts "abstract.tcl: [file tail $target] unchanged"
+      return
+    }
+  }
+  file rename -force $scratch $target
+}
+
 # ----------------------------------------------------------------------------
 # LEF abstract
 # ----------------------------------------------------------------------------
@@ -44,9 +63,10 @@ if {$view eq "lef"} {
     }
   }
 
-  set channel [open $out_dir/corr_slice.lef w]
+  set channel [open $out_dir/corr_slice.lef.new w]
   puts -nonewline $channel $text
   close $channel
+  install_view $out_dir/corr_slice.lef.new $out_dir/corr_slice.lef
   puts [format "abstract.tcl: corr_slice.lef %.3f x %.3f um, OBS M1 to M5" $width $height]
   exit
 }
@@ -110,6 +130,7 @@ estimate_parasitics -placement
 write_timing_model \
   -library_name corr_slice_$view \
   -cell_name    corr_slice \
-  $out_dir/corr_slice_$view.lib
+  $out_dir/corr_slice_$view.lib.new
+install_view $out_dir/corr_slice_$view.lib.new $out_dir/corr_slice_$view.lib
 
 puts "abstract.tcl: corr_slice_$view.lib written at the $process corner"
