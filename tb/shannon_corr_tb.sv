@@ -1229,7 +1229,7 @@ module shannon_corr_tb;
     wait_rows_taken(held_row, 2000);
     wait_cycles(40);
 
-    // Slots 15 and 0 lie in both SRAMs of every bank, and two rows in both of each slice
+    // Slots 15 and 0 use both SRAMs of each bank, rows r and r + 1 both SRAMs of each slice
     test_mode = 1'b1;
     add_rows(2);
     wait_rows_taken(held_row + 2, 2000);
