@@ -40,7 +40,10 @@ model:
 
 .PHONY: early-slice early-top early
 
-early-slice: build/corr_slice/3_3_detail_place.odb
+# CI judges the database that slice-ci has just placed from an empty folder.
+SLICE_EARLY_ODB ?= build/corr_slice/3_3_detail_place.odb
+
+early-slice: $(SLICE_EARLY_ODB)
 	signoff run signoff/corr_slice.toml -j $(JOBS) --early $< --out build/signoff_early_slice
 
 early-top: build/shannon_corr/1_synth.v
@@ -54,7 +57,13 @@ early: early-slice early-top
 
 .PHONY: ci help
 
-ci: model-test function slice-ci early
+# The closing line is printed only when every step above has passed, since
+# make stops at the first failure.
+CI_STEPS := model-test function-top function-slice slice-ci early-slice early-top
+
+ci:
+	$(MAKE) --no-print-directory $(CI_STEPS) SLICE_EARLY_ODB=build/corr_slice/ci/3_3_detail_place.odb
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 help:
 	@echo "make ci              tests run by continuous integration"

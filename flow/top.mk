@@ -128,8 +128,11 @@ $(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/top/groute.tcl
 # Report at placement
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/3_place_report.txt: $(TOP_BUILD)/3_3_detail_place.odb flow/top/report.tcl $(TOP_TIMING)
-	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ $(TOP_OPENROAD) $(TOP_BUILD)/3_place_report.log flow/top/report.tcl
+# The threshold voltage mix is counted by the slice flow's own script
+$(TOP_BUILD)/3_place_report.txt: $(TOP_BUILD)/3_3_detail_place.odb flow/top/report.tcl scripts/slvt_share.py $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@.new $(TOP_OPENROAD) $(TOP_BUILD)/3_place_report.log flow/top/report.tcl
+	openroad -no_init -python -exit scripts/slvt_share.py $< >> $@.new
+	mv $@.new $@
 
 .PHONY: top-synth top-floorplan top-place top-groute top-report top-clean
 top-synth: $(TOP_BUILD)/1_synth.v

@@ -34,7 +34,7 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "corr_slice"
 lef  = "build/shannon_corr/abstract/corr_slice.lef"
-lib  = { slow = "build/shannon_corr/abstract/corr_slice_slow.lib", fast = "build/shannon_corr/abstract/corr_slice_fast.lib" }
+lib  = { slow = "build/shannon_corr/abstract/corr_slice_slow.lib", typical = "build/shannon_corr/abstract/corr_slice_typical.lib", fast = "build/shannon_corr/abstract/corr_slice_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -26,6 +26,7 @@ proc install_view {scratch target} {
     }
   }
   file rename -force $scratch $target
+  puts "abstract.tcl: [file tail $target] written"
 }
 
 # ----------------------------------------------------------------------------
@@ -133,4 +134,4 @@ write_timing_model \
   $out_dir/corr_slice_$view.lib.new
 install_view $out_dir/corr_slice_$view.lib.new $out_dir/corr_slice_$view.lib
 
-puts "abstract.tcl: corr_slice_$view.lib written at the $process corner"
+puts "abstract.tcl: corr_slice_$view.lib from the $process corner"

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build        $::env(TOP_BUILD)
 
 # ----------------------------------------------------------------------------
 # Technology, cells and macros
@@ -16,7 +15,7 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $::env(TOP_SLICE_LEF)
 
-read_verilog $build/1_synth.v
+read_verilog $::env(TOP_IN)
 link_design shannon_corr
 
 # ----------------------------------------------------------------------------

@@ -241,8 +241,9 @@ write_db $::env(TOP_OUT)
 # ----------------------------------------------------------------------------
 
 # The congestion map lives in this session's router, so both pictures are
-# taken here, at 0.3 um a pixel. Off screen the view has no size, so each
-# picture names the die as its area.
+# taken here. Cells show only at 0.12 um a pixel or finer; the congestion map
+# needs 0.3. Off screen the view has no size, so each picture names the die
+# as its area.
 if {![gui::enabled]} {
   error "groute.tcl: the pictures need openroad -gui"
 }
@@ -257,10 +258,10 @@ gui::set_display_controls "Shape Types/Routing/*"  visible false
 gui::set_display_controls "Misc/Instances/Names"   visible true
 gui::set_display_controls "Misc/Scale bar"         visible true
 gui::set_display_controls "Nets/*"                 visible false
-gui::set_display_controls "Nets/Power"             visible true
-gui::set_display_controls "Nets/Ground"            visible true
-save_image -area $die_box -resolution 0.3 $build/shannon_corr_place.png
+save_image -area $die_box -resolution 0.12 $build/shannon_corr_place.png
 
 gui::set_display_controls "Nets/*"                          visible false
 gui::set_display_controls "Heat Maps/Routing Congestion"    visible true
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
 save_image -area $die_box -resolution 0.3 $build/shannon_corr_congestion.png

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# load.tcl: corners, database, slice models and parasitics
+# load.tcl: corners, database, slice models and constraints
 # ----------------------------------------------------------------------------
 
 # The slice flow's loader sets up both corners, the RC values and the cells

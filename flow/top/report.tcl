@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# report.tcl: timing, area and threshold mix at placement
+# report.tcl: timing, cells and area at placement
 # ----------------------------------------------------------------------------
 
 source flow/top/load.tcl
@@ -17,7 +17,6 @@ set report [open $::env(TOP_OUT) w]
 set cells      0
 set taps       0
 set macros     0
-set slvt       0
 set flops      0
 set cell_area  0.0
 set macro_area 0.0
@@ -33,9 +32,6 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match *_SL $name]} {
-      incr slvt
-    }
     if {[string match SDFH* $name] || [string match DFF* $name]} {
       incr flops
     }
@@ -46,7 +42,7 @@ set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set free_area [expr {$core_area - $macro_area}]
 
-puts $report [format "cells            %8d  (flops %d, SLVT %d)" $cells $flops $slvt]
+puts $report [format "cells            %8d  (flops %d)" $cells $flops]
 puts $report [format "taps and caps    %8d" $taps]
 puts $report [format "macros           %8d" $macros]
 puts $report [format "cell area        %10.1f um2" $cell_area]
@@ -54,7 +50,6 @@ puts $report [format "macro area       %10.1f um2" $macro_area]
 puts $report [format "core area        %10.1f um2" $core_area]
 puts $report [format "utilization      %8.1f %%  (cells over the core less macros)" \
   [expr {100.0 * $cell_area / $free_area}]]
-puts $report [format "SLVT share       %8.1f %%  (of cells)" [expr {100.0 * $slvt / $cells}]]
 
 # ----------------------------------------------------------------------------
 # Slack
