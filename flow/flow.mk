@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk: corr_slice flow from synthesis to detailed placement
+# flow.mk: corr_slice flow from synthesis to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 SLICE_DIR     ?= build/corr_slice
@@ -36,8 +36,10 @@ $(SLICE_DIR)/1_synth.odb: $(SLICE_RTL) $(SLICE_FLOW)/config.mk
 # ----------------------------------------------------------------------------
 
 # Each stage reads the previous database and writes its own, so a change to
-# a stage's script reruns the flow from that stage on.
-SLICE_OPENROAD := openroad -exit -no_init -threads $(SLICE_THREADS)
+# a stage's script reruns the flow from that stage on. Its threads stay on
+# the cores in SLICE_CPUS.
+SLICE_CPUS     ?= 0-7
+SLICE_OPENROAD := taskset -c $(SLICE_CPUS) openroad -exit -no_init -threads $(SLICE_THREADS)
 
 # slice_stage: output, input, script, other inputs
 define slice_stage
@@ -60,6 +62,68 @@ $(eval $(call slice_stage,2_6_pdn,         2_5_taps,         pdn))
 $(eval $(call slice_stage,3_1_global_place,2_6_pdn,          global_place, $(SLICE_TIMING)))
 $(eval $(call slice_stage,3_2_repair,      3_1_global_place, repair,       $(SLICE_TIMING)))
 $(eval $(call slice_stage,3_3_detail_place,3_2_repair,       detail_place, $(SLICE_TIMING)))
+$(eval $(call slice_stage,4_1_cts,         3_3_detail_place, cts,          $(SLICE_TIMING)))
+$(eval $(call slice_stage,5_1_grt,         4_1_cts,          global_route, $(SLICE_TIMING)))
+$(eval $(call slice_stage,5_2_route,       5_1_grt,          detail_route))
+$(eval $(call slice_stage,6_final,         5_2_route,        final))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout reads the final DEF with the platform's layer map and LEFs, and
+# merges the cells' layouts as instances. The SRAM has no layout, so its
+# cell stays an empty black box. The LEF paths in the technology file count
+# from the DEF's real folder, behind the build link, and a LEF not found
+# there costs the GDS its vias with only a warning.
+SLICE_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+SLICE_LYT       := $(SLICE_DIR)/klayout.lyt
+SLICE_LEFS      := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(SLICE_PLATFORM)/lef/fakeram7_64x256.lef
+SLICE_CELL_GDS  := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_FINAL     := $(SLICE_DIR)/6_final.odb
+
+$(SLICE_LYT): $(SLICE_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(SLICE_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_DIR)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_FINAL) $(SLICE_LYT)
+	GDS_ALLOW_EMPTY='fakeram7_64x256' \
+	klayout -zz \
+	  -rd design_name=corr_slice \
+	  -rd in_def=$$(realpath $(SLICE_DIR)/6_final.def) \
+	  -rd in_files="$(SLICE_CELL_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(SLICE_LYT) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/6_gds.log 2>&1 || \
+	  { tail -20 $(SLICE_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract, netlist and each corner's model and parasitics, one
+# openroad session each
+SLICE_VIEWS     := $(SLICE_DIR)/views
+SLICE_CORNERS   := slow typical fast
+SLICE_VIEW_SET  := $(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice.v \
+                   $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/corr_slice_$(corner).lib)
+
+$(SLICE_VIEWS)/corr_slice.lef: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl
+	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
+	SLICE_IN=$< SLICE_VIEW=lef SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SDC=$(SLICE_SDC) \
+	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/views_lef.log $(SLICE_FLOW)/views.tcl
+
+$(SLICE_VIEWS)/corr_slice.v: $(SLICE_VIEWS)/corr_slice.lef
+
+$(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
+	SLICE_IN=$< SLICE_VIEW=$* SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SDC=$(SLICE_SDC) \
+	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/views_$*.log $(SLICE_FLOW)/views.tcl
 
 # ----------------------------------------------------------------------------
 # Reports and picture
@@ -76,6 +140,10 @@ $(SLICE_DIR)/reports/3_place.rpt: $(SLICE_PLACED) $(SLICE_FLOW)/report_place.tcl
 $(SLICE_DIR)/corr_slice.png: $(SLICE_PLACED) $(SLICE_FLOW)/image.tcl
 	SLICE_IN=$< SLICE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/image.log $(SLICE_FLOW)/image.tcl
+
+$(SLICE_DIR)/corr_slice_routed.png: $(SLICE_FINAL) $(SLICE_FLOW)/image_route.tcl
+	SLICE_IN=$< SLICE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/image_route.log $(SLICE_FLOW)/image_route.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -104,7 +172,8 @@ slice-ci:
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds
+.PHONY: slice-views slice-signoff slice-clean
 
 slice-synth: $(SLICE_DIR)/1_synth.odb
 
@@ -113,6 +182,18 @@ slice-floorplan: $(SLICE_DIR)/2_6_pdn.odb
 slice-place: $(SLICE_DIR)/reports/3_place.rpt $(SLICE_DIR)/corr_slice.png
 	@cat $(SLICE_DIR)/reports/3_place.rpt | sed -n '1,/^Startpoint/p' | sed '$$d'
 	@$(SLICE_PYTHON) scripts/slvt_share.py $(SLICE_PLACED)
+
+slice-cts: $(SLICE_DIR)/4_1_cts.odb
+
+slice-route: $(SLICE_FINAL) $(SLICE_DIR)/corr_slice_routed.png
+
+slice-gds: $(SLICE_DIR)/6_final.gds
+
+slice-views: $(SLICE_VIEW_SET)
+
+# Every check of the routed slice; the verdict is the last line printed
+slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/1_synth.odb
+	signoff run signoff/corr_slice.toml -j $(SLICE_THREADS) --out build/signoff_slice
 
 slice-clean:
 	rm -rf $(SLICE_DIR)

@@ -44,11 +44,12 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Leaf nets are those of the ungated tree that clock scan flops, found by
-# following buffers from the original clock net. Each SRAM joins the net
-# that drives the leaf buffer nearest its clock pin, one level above the
-# flops. On the leaf itself it was clocked 40 ps after them at the fast
-# corner, which turned its 50 ps hold into about 100 ps of hold buffers on
-# every data input.
+# following buffers from the original clock net. Each SRAM gets a buffer of
+# its own beside its clock pin, fed from the net two levels above the leaf
+# buffer nearest that pin, so it is clocked a little before the flops. On a
+# leaf itself it came 40 ps after them at the fast corner, and its long
+# wire slowed the leaf's other flops too, which asked for thousands of hold
+# buffers on the SRAMs' 50 ps hold.
 proc ungated_leaves {root} {
   set leaves  {}
   set pending [list $root]
@@ -77,6 +78,7 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
+set index 0
 foreach entry $sram_clocks {
   lassign $entry pin root
   set leaves [ungated_leaves $root]
@@ -103,10 +105,24 @@ foreach entry $sram_clocks {
     error "cts.tcl: no buffered leaf of [$root getName] for [[$pin getInst] getName]"
   }
   set parent [[[$nearest getInst] findITerm A] getNet]
-  $pin connect $parent
-  puts [format "cts.tcl: %s/clk on %s, above %s at %.1f um" \
-    [[$pin getInst] getName] [$parent getName] [[$nearest getInst] getName] \
+  set upper  [$parent getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
+
+  set name   clkbuf_sram_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$pin_x + 2 * [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "cts.tcl: %s/clk by %s from %s, near %s at %.1f um" \
+    [[$pin getInst] getName] $name [$parent getName] [[$nearest getInst] getName] \
     [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -131,11 +147,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# Setup is repaired at the slow corner and hold at both. The SRAM inputs
-# need 50 ps of hold, and the top sees 4 to 6 ps less hold inside a block
-# than the block alone, so the margin is 20 ps.
+# Setup is repaired at the slow corner and hold at both. The top sees 4 to
+# 6 ps less hold inside a block than the block alone, so the margin is
+# 15 ps. Each input port's flop needs about 30 ps of hold buffers, since its
+# budget counts from the early mean arrival and the flop is checked at its
+# late one, so the buffer ceiling is raised above the default.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  20
+repair_timing -hold  -hold_margin  15 -max_buffer_percent 40
 
 detailed_placement
 optimize_mirroring

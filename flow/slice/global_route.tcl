@@ -68,4 +68,3 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout capacitance slew}
 
 write_db $::env(SLICE_OUT)
-write_guides $::env(SLICE_DIR)/5_1_grt.guide
