@@ -105,3 +105,21 @@ foreach {interface clock max_in max_out in_names out_names} $budgets {
     set_output_delay {*}$outside -min 0        $outputs
   }
 }
+
+# ----------------------------------------------------------------------------
+# Test controls in the flow
+# ----------------------------------------------------------------------------
+
+# scan_en and test_mode are held by case analysis in func and switch only in
+# shift, where sign-off times them against the 10 ns shift clock. The flow
+# leaves them free so that gated registers are timed and hold-repaired, and
+# gives their setup the ten clk cycles of the shift period instead of one.
+# Hold stays at the launch edge.
+# Both counts are in capture cycles, so axi_clk takes half as many.
+if {$mode eq "flow"} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_multicycle_path 10 -setup -end -from $test_ports -to [get_clocks clk]
+  set_multicycle_path 9  -hold  -end -from $test_ports -to [get_clocks clk]
+  set_multicycle_path 5  -setup -end -from $test_ports -to [get_clocks axi_clk]
+  set_multicycle_path 4  -hold  -end -from $test_ports -to [get_clocks axi_clk]
+}
