@@ -29,7 +29,7 @@ function-top:
 function: function-top function-slice
 
 latency:
-	scripts/bank_latency.sh rtl
+	$(PYTHON) scripts/bank_latency.py
 
 model:
 	$(MAKE) -C model/murphi

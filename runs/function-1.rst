@@ -31,3 +31,8 @@ suppressed). The inverted slice ``refwr_valid_q`` is caught by the same
 enable of bank 4's output clock gate, reloads a register that the crossbar
 does not sample in those cycles, so no port shows it. tb/README.rst gives the
 reasoning.
+
+``make latency`` (scripts/bank_latency.py) measured the bank read latency on
+the RTL from each slice's request flop to its input register. Every bank
+read in exactly 9 cycles, with 633 to 657 reads a bank, 2,814 out-of-frame
+requests and no contended read.

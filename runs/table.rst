@@ -19,4 +19,4 @@ top-place-1        shannon_corr    global route            +48.2        0       
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
-and murphi-1.
+and murphi-1, and the own checks' failure runs in checks-1.
