@@ -12,7 +12,7 @@ Stage          Time       Setup (ps)   Hold (ps)   Notes
 clock tree     2 min      +27.8        +11.2       3,534 hold buffers, mostly at input flops
 global route   15 min     +19.75       +11.9       no overflow, M3 busiest at 52.5%
 detail route   41 min     -            -           5,412 violations to 0 in 12 iterations
-sign-off       19 min     +55.7        +12.5       27 checks passed, record missing
+sign-off       19 min     +55.7        +12.5       27 checks passed, then 28 (PASS)
 =============  =========  ===========  ==========  =========================================
 
 The first clock tree hung each SRAM on a leaf net, which clocked it 40 ps
@@ -51,3 +51,8 @@ alike, which Yosys rejects, so the final stage renames the 337 clashing
 nets without changing a connection.
 
 The routed slice is shown in corr_slice_route.png.
+
+Once ``--record`` had written the run's figures to runs/signoff.csv, a
+second full ``signoff run`` on the same database gave ``SIGNOFF PASS
+corr_slice: 28 passed``, with frozen, antenna, rebuilt, levels, goals and
+faults not applicable.

@@ -13,7 +13,7 @@ Run                Level           Stage reached           WNS (ps)     TNS (ps)
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 slice-synth-1      corr_slice      synthesis               -            -         -            -         -          15,220 cells, 2,143 um2, 2 SRAMs
 slice-place-1      corr_slice      detailed placement      +20.4        0         +9.5         -         -          18,494 cells, 55.9% of 10,040 um2
-slice-route-1      corr_slice      GDS, full sign-off      +55.7        0         +12.5        0         0          22,441 cells, 60.4% of 10,040 um2
+slice-route-1      corr_slice      GDS, SIGNOFF PASS       +55.7        0         +12.5        0         0          22,441 cells, 60.4% of 10,040 um2
 top-synth-1        shannon_corr    synthesis               -            -         -            -         -          48,936 cells, 7,918 um2, 16 SRAMs
 top-place-1        shannon_corr    global route            +48.2        0         +6.5         0         -          54,879 cells, 24.6% of the core
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================

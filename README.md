@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![corr_slice routed](runs/corr_slice_route.png)
 
-The design is **not signed off**. `corr_slice` is routed to GDS, and its full `signoff run` passes every check (run slice-route-1). `shannon_corr` is placed and globally routed with no overflow (run top-place-1), but not yet routed, so the top has had no full `signoff run`.
+The design is **not signed off**. `corr_slice` is routed to GDS and gives SIGNOFF PASS at its own level (run slice-route-1, 28 checks passed). `shannon_corr` is placed and globally routed with no overflow (run top-place-1), but not yet routed, so the top has had no full `signoff run`.
 
 ## Targets and results
 
