@@ -57,3 +57,10 @@ top's tree will need the routed slice's views.
 
 The placed top and its congestion map are in shannon_corr_place.png and
 shannon_corr_congestion.png.
+
+The slice's constraints still time ``scan_en`` and ``test_mode`` at 1 GHz in
+the flow, which its four-level scan-enable tree meets, so the ten-cycle
+setup was not added there while its routed database stands. The tree
+builder itself is written twice, in the slice's and the top's repair
+stages, and is to become one shared script at the next rerun of either
+level.
