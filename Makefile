@@ -10,6 +10,9 @@ JOBS       ?= 8
 
 include flow/flow.mk
 include flow/top.mk
+include flow/flat.mk
+include flow/gate.mk
+include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function: model, bench, mutants
@@ -52,6 +55,37 @@ early-top: build/shannon_corr/1_synth.v
 early: early-slice early-top
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff top-signoff project-checks
+
+# The top's levels check reads the slice's own run, so the slice goes first
+top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_VIEW_SET) slice-signoff
+	signoff run signoff/shannon_corr.toml -j $(JOBS) --out build/signoff_top
+
+# Every project check runs even when an earlier one fails, so one run lists
+# every miss; the verdict is the last line.
+PROJECT_CHECKS := slice-check top-floorplan-check flat-timing scan-shift-slice scan-shift-top \
+                  latency-netlist rate-netlist four-state coverage
+
+project-checks: $(TOP_BUILD)/6_final.gds $(TOP_VIEW_SET)
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "project-checks: PASS"; \
+	else echo "project-checks: FAIL ($$failed )"; exit 1; fi
+
+# Both levels from the committed files to GDS and views, then sign-off and
+# the project's own checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -67,8 +101,17 @@ ci:
 
 help:
 	@echo "make ci              tests run by continuous integration"
+	@echo "make signoff         both levels to GDS, signoff on each, project checks"
 	@echo "make function        bench and mutants at both levels (signoff)"
-	@echo "make slice-place     corr_slice through detailed placement"
-	@echo "make top-place       shannon_corr through detailed placement"
+	@echo "make slice-route     corr_slice to the routed database and picture"
+	@echo "make slice-views     corr_slice hand-off views"
+	@echo "make top-route       shannon_corr to the routed database and picture"
+	@echo "make top-views       shannon_corr hand-off views and GDS"
+	@echo "make flat-timing     timing across both levels' netlists and parasitics"
+	@echo "make scan-shift-top  scan shift simulation through every top chain"
+	@echo "make latency-netlist bank read latency on the routed netlists"
+	@echo "make rate-netlist    sustained rate on the routed netlists"
+	@echo "make four-state      four-state reset simulation (Icarus)"
+	@echo "make coverage        line and branch coverage at both levels (signoff)"
 	@echo "make model           Murphi models (outside CI)"
 	@echo "make latency         bank read latency on the RTL"

@@ -141,9 +141,9 @@ $(SLICE_DIR)/corr_slice.png: $(SLICE_PLACED) $(SLICE_FLOW)/image.tcl
 	SLICE_IN=$< SLICE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/image.log $(SLICE_FLOW)/image.tcl
 
-$(SLICE_DIR)/corr_slice_routed.png: $(SLICE_FINAL) $(SLICE_FLOW)/image_route.tcl
-	SLICE_IN=$< SLICE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/image_route.log $(SLICE_FLOW)/image_route.tcl
+$(SLICE_DIR)/corr_slice_routed.png: $(SLICE_FINAL) flow/image_route.tcl
+	IMAGE_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/image_route.log flow/image_route.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -192,7 +192,7 @@ slice-gds: $(SLICE_DIR)/6_final.gds
 slice-views: $(SLICE_VIEW_SET)
 
 # Every check of the routed slice; the verdict is the last line printed
-slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/1_synth.odb
+slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/1_synth.odb $(SLICE_VIEW_SET)
 	signoff run signoff/corr_slice.toml -j $(SLICE_THREADS) --out build/signoff_slice
 
 slice-clean:

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# top.mk: shannon_corr from synthesis to the global route check
+# top.mk: shannon_corr from synthesis to GDS and hand-off views
 # ----------------------------------------------------------------------------
 
 TOP_BUILD        := build/shannon_corr
-TOP_THREADS      ?= 4
-TOP_OPENROAD     := openroad -no_init -exit -threads $(TOP_THREADS) -log
+TOP_THREADS      ?= 8
+TOP_CPUS         ?= 0-7
+TOP_OPENROAD     := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) -log
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -35,63 +36,18 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk flow/top/synth_hook.tcl fl
 # Slice views
 # ----------------------------------------------------------------------------
 
-# The abstract comes from the slice's placed database, with a typical model
-# beside the two that the flow reads, since sign-off asks for one. Until the
-# placed database exists, the floorplan runs on an outline view that the
-# slice's own floorplan, pin and grid scripts build around its RTL ports.
-TOP_SLICE_PLACED := build/corr_slice/3_3_detail_place.odb
-TOP_ABSTRACT     := $(TOP_BUILD)/abstract
-TOP_SLICE_VIEWS  := $(TOP_ABSTRACT)/corr_slice.lef \
-                    $(TOP_ABSTRACT)/corr_slice_slow.lib \
-                    $(TOP_ABSTRACT)/corr_slice_typical.lib \
-                    $(TOP_ABSTRACT)/corr_slice_fast.lib
-TOP_OUTLINE      := $(TOP_ABSTRACT)/outline
-
-$(TOP_ABSTRACT)/corr_slice.lef: $(TOP_SLICE_PLACED) flow/corr_slice.sdc flow/top/abstract.tcl
-	mkdir -p $(TOP_ABSTRACT)
-	SLICE_PLACED=$(TOP_SLICE_PLACED) ABSTRACT_DIR=$(TOP_ABSTRACT) VIEW=lef \
-	  $(TOP_OPENROAD) $(TOP_ABSTRACT)/lef.log flow/top/abstract.tcl
-
-$(TOP_ABSTRACT)/corr_slice_%.lib: $(TOP_SLICE_PLACED) flow/corr_slice.sdc flow/top/abstract.tcl
-	mkdir -p $(TOP_ABSTRACT)
-	SLICE_PLACED=$(TOP_SLICE_PLACED) ABSTRACT_DIR=$(TOP_ABSTRACT) VIEW=$* \
-	  $(TOP_OPENROAD) $(TOP_ABSTRACT)/$*.log flow/top/abstract.tcl
-
-$(TOP_OUTLINE)/corr_slice.lef: rtl/slice/corr_slice.v flow/top/slice_outline.tcl flow/top/abstract.tcl \
-                              flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl
-	mkdir -p $(TOP_OUTLINE)
-	yosys -q -p "read_verilog -sv rtl/slice/corr_slice.v; \
-	  blackbox corr_slice; write_verilog -blackboxes $(TOP_OUTLINE)/corr_slice_ports.v"
-	OUTLINE_DIR=$(TOP_OUTLINE) \
-	  $(TOP_OPENROAD) $(TOP_OUTLINE)/0_ports.log flow/top/slice_outline.tcl
-	SLICE_IN=$(TOP_OUTLINE)/0_ports.odb SLICE_OUT=$(TOP_OUTLINE)/1_floorplan.odb \
-	  $(TOP_OPENROAD) $(TOP_OUTLINE)/1_floorplan.log flow/slice/floorplan.tcl
-	SLICE_IN=$(TOP_OUTLINE)/1_floorplan.odb SLICE_OUT=$(TOP_OUTLINE)/2_pins.odb \
-	  $(TOP_OPENROAD) $(TOP_OUTLINE)/2_pins.log flow/slice/pins.tcl
-	SLICE_IN=$(TOP_OUTLINE)/2_pins.odb SLICE_OUT=$(TOP_OUTLINE)/3_pdn.odb \
-	  $(TOP_OPENROAD) $(TOP_OUTLINE)/3_pdn.log flow/slice/pdn.tcl
-	SLICE_PLACED=$(TOP_OUTLINE)/3_pdn.odb ABSTRACT_DIR=$(TOP_OUTLINE) VIEW=lef \
-	  $(TOP_OPENROAD) $(TOP_OUTLINE)/4_lef.log flow/top/abstract.tcl
-
-.PHONY: top-abstract top-outline
-top-abstract: $(TOP_SLICE_VIEWS)
-top-outline: $(TOP_OUTLINE)/corr_slice.lef
-
-# The stages use the abstract once it exists, else the outline
-ifneq ($(wildcard $(TOP_SLICE_PLACED)),)
-TOP_SLICE_LEF    := $(TOP_ABSTRACT)/corr_slice.lef
-TOP_SLICE_LIBS   := $(TOP_ABSTRACT)/corr_slice_slow.lib $(TOP_ABSTRACT)/corr_slice_fast.lib
-else
-TOP_SLICE_LEF    := $(TOP_OUTLINE)/corr_slice.lef
-TOP_SLICE_LIBS   :=
-endif
+# The routed slice's hand-off views: its abstract, the slow and fast models
+# for the flow, and its netlist for counting the slice chains
+TOP_SLICE_LEF     := $(SLICE_VIEWS)/corr_slice.lef
+TOP_SLICE_LIBS    := $(SLICE_VIEWS)/corr_slice_slow.lib $(SLICE_VIEWS)/corr_slice_fast.lib
+TOP_SLICE_NETLIST := $(SLICE_VIEWS)/corr_slice.v
 
 # ----------------------------------------------------------------------------
 # Floorplan, grid and placement
 # ----------------------------------------------------------------------------
 
 TOP_ENV          := TOP_BUILD=$(TOP_BUILD) TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
-                    TOP_SLICE_LIBS='$(TOP_SLICE_LIBS)'
+                    TOP_SLICE_LIBS='$(TOP_SLICE_LIBS)' TOP_SLICE_NETLIST=$(TOP_SLICE_NETLIST)
 TOP_TIMING       := flow/top/load.tcl flow/slice/load.tcl flow/shannon_corr.sdc $(TOP_SLICE_LIBS)
 
 # top_stage: script, inputs (the database first), output
@@ -107,38 +63,104 @@ $(eval $(call top_stage,macros,       $(TOP_BUILD)/2_1_floorplan.odb flow/top/ba
 $(eval $(call top_stage,pins,         $(TOP_BUILD)/2_2_macros.odb,                                2_3_pins))
 $(eval $(call top_stage,pdn,          $(TOP_BUILD)/2_3_pins.odb,                                  2_4_pdn))
 $(eval $(call top_stage,global_place, $(TOP_BUILD)/2_5_scan.odb $(TOP_TIMING),                    3_1_global_place))
-$(eval $(call top_stage,repair,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_TIMING),            3_2_repair))
-$(eval $(call top_stage,detail_place, $(TOP_BUILD)/3_2_repair.odb $(TOP_TIMING),                  3_3_detail_place))
+$(eval $(call top_stage,stitch,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_SLICE_NETLIST),     3_2_stitch))
+$(eval $(call top_stage,repair,       $(TOP_BUILD)/3_2_stitch.odb $(TOP_TIMING),                  3_3_repair))
+$(eval $(call top_stage,detail_place, $(TOP_BUILD)/3_3_repair.odb $(TOP_TIMING),                  3_4_detail_place))
+$(eval $(call top_stage,cts,          $(TOP_BUILD)/3_4_detail_place.odb $(TOP_TIMING),            4_1_cts))
+$(eval $(call top_stage,detail_route, $(TOP_BUILD)/5_1_grt.odb,                                   5_2_route))
+$(eval $(call top_stage,final,        $(TOP_BUILD)/5_2_route.odb,                                 6_final))
 
 # Scan swap by the slice flow's own script
 $(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb flow/slice/scan.tcl
 	SLICE_IN=$< SLICE_OUT=$@ $(TOP_OPENROAD) $(TOP_BUILD)/2_5_scan.log flow/slice/scan.tcl
 
 # ----------------------------------------------------------------------------
-# Global route check
+# Global route
 # ----------------------------------------------------------------------------
 
-# The check takes its pictures in the same session, where the router's
+# The stage takes its pictures in the same session, where the router's
 # congestion map lives, so it runs with the GUI drawing off screen.
-$(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/top/groute.tcl flow/top/bands.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/top/global_route.tcl flow/top/bands.tcl $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -gui -threads $(TOP_THREADS) -log $(TOP_BUILD)/4_groute.log flow/top/groute.tcl
+	  taskset -c $(TOP_CPUS) openroad -no_init -exit -gui -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/5_1_grt.log flow/top/global_route.tcl
 
 # ----------------------------------------------------------------------------
-# Report at placement
+# GDS
 # ----------------------------------------------------------------------------
+
+# As for the slice, with the routed slice's GDS merged beside the cells'
+TOP_LYT := $(TOP_BUILD)/klayout.lyt
+
+$(TOP_LYT): $(SLICE_PLATFORM)/KLayout/asap7.lyt $(TOP_SLICE_LEF)
+	@mkdir -p $(TOP_BUILD)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(SLICE_LEFS) $(abspath $(TOP_SLICE_LEF)) \
+	  --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LYT) $(SLICE_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram7_64x256' \
+	klayout -zz \
+	  -rd design_name=shannon_corr \
+	  -rd in_def=$$(realpath $(TOP_BUILD)/6_final.def) \
+	  -rd in_files="$(SLICE_CELL_GDS) $$(realpath $(SLICE_DIR)/6_final.gds)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_LYT) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_gds.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract, netlist and each corner's model, parasitics and constraints,
+# one openroad session each
+TOP_VIEWS    := $(TOP_BUILD)/views
+TOP_VIEW_SET := $(TOP_VIEWS)/shannon_corr.lef $(TOP_VIEWS)/shannon_corr.v \
+                $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/shannon_corr_$(corner).lib)
+TOP_VIEW_ENV := TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=flow/shannon_corr.sdc TOP_SLICE_VIEWS=$(SLICE_VIEWS)
+
+$(TOP_VIEWS)/shannon_corr.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_ENV) TOP_IN=$< TOP_VIEW=lef \
+	  $(TOP_OPENROAD) $(TOP_VIEWS)/lef.log flow/top/views.tcl
+
+$(TOP_VIEWS)/shannon_corr.v: $(TOP_VIEWS)/shannon_corr.lef
+
+$(TOP_VIEWS)/shannon_corr_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/shannon_corr.sdc $(SLICE_VIEW_SET)
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_ENV) TOP_IN=$< TOP_VIEW=$* \
+	  $(TOP_OPENROAD) $(TOP_VIEWS)/$*.log flow/top/views.tcl
+
+# ----------------------------------------------------------------------------
+# Reports and picture
+# ----------------------------------------------------------------------------
+
+# save_image needs Qt, which runs here without a display
+$(TOP_BUILD)/shannon_corr_routed.png: $(TOP_BUILD)/6_final.odb flow/image_route.tcl
+	IMAGE_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $(TOP_BUILD)/image_route.log flow/image_route.tcl
 
 # The threshold voltage mix is counted by the slice flow's own script
-$(TOP_BUILD)/3_place_report.txt: $(TOP_BUILD)/3_3_detail_place.odb flow/top/report.tcl scripts/slvt_share.py $(TOP_TIMING)
+$(TOP_BUILD)/3_place_report.txt: $(TOP_BUILD)/3_4_detail_place.odb flow/top/report.tcl scripts/slvt_share.py $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@.new $(TOP_OPENROAD) $(TOP_BUILD)/3_place_report.log flow/top/report.tcl
 	openroad -no_init -python -exit scripts/slvt_share.py $< >> $@.new
 	mv $@.new $@
 
-.PHONY: top-synth top-floorplan top-place top-groute top-report top-clean
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-report top-clean
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
-top-place: $(TOP_BUILD)/3_3_detail_place.odb
-top-groute: $(TOP_BUILD)/4_groute.odb
+top-place: $(TOP_BUILD)/3_4_detail_place.odb
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/shannon_corr_routed.png
+top-gds: $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_VIEW_SET) $(TOP_BUILD)/6_final.gds
 top-report: $(TOP_BUILD)/3_place_report.txt
 
 top-clean:

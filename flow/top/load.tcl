@@ -7,11 +7,10 @@
 set ::env(SLICE_IN) $::env(TOP_IN)
 source flow/slice/load.tcl
 
-# Without the placed slice the floorplan runs on its outline, and the slices
-# have no arcs: paths into and out of them are then left out of the reports.
+# The routed slice's models, one for each corner
 set slice_libs [string trim $::env(TOP_SLICE_LIBS)]
-if {$slice_libs eq ""} {
-  puts "load.tcl: no corr_slice timing model, slice paths are not timed"
+if {[llength $slice_libs] != 2} {
+  error "load.tcl: expected the slow and fast corr_slice models, got '$slice_libs'"
 }
 foreach lib $slice_libs {
   if {![regexp {corr_slice_(slow|fast)\.lib$} $lib -> corner]} {

@@ -74,7 +74,7 @@ foreach {level master_name limit} $levels {
 
     set name [format "scan_enable_tree_%d_%d" $level $index]
     set inst [odb::dbInst_create $block $master $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_net]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     foreach load $group {

@@ -1,27 +1,34 @@
 # ----------------------------------------------------------------------------
-# groute.tcl: global route check of the crossbar and bank channels
+# global_route.tcl: global route, channel report and repair on its wires
 # ----------------------------------------------------------------------------
 
 source flow/top/load.tcl
 source flow/top/bands.tcl
 
+set ::clock_tree_built 1
+read_sdc flow/shannon_corr.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
 set build  $::env(TOP_BUILD)
 set block  [ord::get_db_block]
-set report [open $build/4_groute_report.txt w]
+set report [open $build/5_1_grt_report.txt w]
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-# The platform's 25% reduction on every layer. The route is judged, not
-# repaired: congestion stays in the result and is reported below.
+# The platform's 25% reduction on every layer. Congestion is allowed here
+# so that the report and the pictures below show where it is; the stage
+# stops after them if any edge overflows.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-tee -file $build/4_groute_tool.txt -variable route_log {
+pin_access
+tee -file $build/5_1_grt_tool.txt -variable route_log {
   global_route \
     -allow_congestion \
     -verbose \
-    -congestion_report_file $build/4_groute_congestion.rpt
+    -congestion_report_file $build/5_1_grt_congestion.rpt
 }
 
 # ----------------------------------------------------------------------------
@@ -47,7 +54,7 @@ foreach line [split $route_log "\n"] {
   }
 }
 if {$table_rows == 0 || $total_overflow < 0} {
-  error "groute.tcl: no final congestion table in the router's output"
+  error "global_route.tcl: no final congestion table in the router's output"
 }
 
 # ----------------------------------------------------------------------------
@@ -68,7 +75,7 @@ foreach net [$block getNets] {
   }
 }
 if {[dict size $guides] == 0} {
-  error "groute.tcl: the global route left no guides"
+  error "global_route.tcl: the global route left no guides"
 }
 
 # Routes across a cut line: a vertical line at x (horizontal layers) or a
@@ -109,7 +116,7 @@ proc register_span {block prefix} {
     }
   }
   if {[llength $xs] == 0} {
-    error "groute.tcl: no registers under $prefix"
+    error "global_route.tcl: no registers under $prefix"
   }
   set xs [lsort -real $xs]
   set count [llength $xs]
@@ -196,7 +203,7 @@ foreach bank [lsort -integer [dict keys $channels]] {
 # Congestion markers near each pair: its SRAMs, channel and 5 um below. The
 # router writes the marker file only when some edge overflows.
 set markers {}
-set marker_file $build/4_groute_congestion.rpt
+set marker_file $build/5_1_grt_congestion.rpt
 if {[file exists $marker_file]} {
   set channel [open $marker_file r]
   foreach line [split [read $channel] "\n"] {
@@ -207,10 +214,10 @@ if {[file exists $marker_file]} {
   }
   close $channel
 } elseif {$total_overflow > 0} {
-  error "groute.tcl: $total_overflow overflows but no marker file"
+  error "global_route.tcl: $total_overflow overflows but no marker file"
 }
 if {$total_overflow > 0 && [llength $markers] == 0} {
-  error "groute.tcl: $total_overflow overflows but no marker could be read"
+  error "global_route.tcl: $total_overflow overflows but no marker could be read"
 }
 puts $report [format "congestion markers %d in all" [llength $markers]]
 
@@ -232,9 +239,7 @@ foreach bank [lsort -integer [dict keys $channels]] {
 }
 
 close $report
-puts [exec cat $build/4_groute_report.txt]
-
-write_db $::env(TOP_OUT)
+puts [exec cat $build/5_1_grt_report.txt]
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -245,7 +250,7 @@ write_db $::env(TOP_OUT)
 # needs 0.3. Off screen the view has no size, so each picture names the die
 # as its area.
 if {![gui::enabled]} {
-  error "groute.tcl: the pictures need openroad -gui"
+  error "global_route.tcl: the pictures need openroad -gui"
 }
 set die_box [list 0 0 $die_width $die_height]
 
@@ -258,10 +263,54 @@ gui::set_display_controls "Shape Types/Routing/*"  visible false
 gui::set_display_controls "Misc/Instances/Names"   visible true
 gui::set_display_controls "Misc/Scale bar"         visible true
 gui::set_display_controls "Nets/*"                 visible false
-save_image -area $die_box -resolution 0.12 $build/shannon_corr_place.png
+save_image -area $die_box -resolution 0.12 $build/shannon_corr_grt.png
 
 gui::set_display_controls "Nets/*"                          visible false
 gui::set_display_controls "Heat Maps/Routing Congestion"    visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
 save_image -area $die_box -resolution 0.3 $build/shannon_corr_congestion.png
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+
+if {$total_overflow > 0} {
+  error "global_route.tcl: $total_overflow overflows after global route"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# As after the tree: setup in func terms, hold with the test ports free
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+
+# Cells moved by the repair are legalized and their nets routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build/5_1_grt_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+
+# The technology LEF holds no antenna rules: the check's count is recorded
+check_antennas -report_file $build/5_1_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout capacitance slew}
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout capacitance slew}
+
+write_db $::env(TOP_OUT)

@@ -1,0 +1,347 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: register clock trees, macro clock pins and repair after them
+# ----------------------------------------------------------------------------
+
+source flow/top/load.tcl
+
+# The trunks run on M5 and above at about 19 ohm/um, against the platform's
+# 51 ohm/um estimate, so the tree is sized against M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs and slices on a macro tree of their
+# own, clocking the SRAMs well before the flops around them and the slices'
+# flops after them. Their pins leave the net here and are hung on the
+# register tree once it is built, each at the arrival that it needs.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_64x256"} {
+    set pin [$inst findITerm clk]
+  } elseif {$master eq "corr_slice"} {
+    set pin [$inst findITerm clk]
+  } else {
+    continue
+  }
+  lappend macro_clocks [list $pin [$pin getNet] $master]
+  $pin disconnect
+}
+puts "cts.tcl: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf              BUFx12f_ASAP7_75t_L \
+  -buf_list              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+set ::clock_tree_built 1
+read_sdc flow/shannon_corr.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Arrivals on the built tree
+# ----------------------------------------------------------------------------
+
+# Tree nets are those reached from the clock port through buffers only, so
+# no clock gate's output is among them. Each comes with its driver's slow
+# rising arrival and its driver's place.
+proc tree_nets {root} {
+  set nets    {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver  [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      lassign [$driver getAvgXY] found x y
+      lappend nets [list $net [get_property [get_pins $pin_name] arrival_max_rise] $x $y]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Mean arrival at the clock pins of the scan flops on one clock, as the
+# property names it: arrival_max_rise is the slow corner's late arrival,
+# arrival_min_rise the fast corner's early one
+proc flop_arrival {clock {property arrival_max_rise}} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin $property]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts.tcl: no scan flop on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+set register_arrival [flop_arrival clk]
+puts [format "cts.tcl: clk reaches its flops at %.1f ps on average (slow)" $register_arrival]
+
+# ----------------------------------------------------------------------------
+# axi_clk against clk
+# ----------------------------------------------------------------------------
+
+# clk and axi_clk leave one source with aligned edges, but the clk tree is
+# hundreds of picoseconds deeper than the 89 flops on axi_clk. A chain of
+# buffers after the axi_clk port makes up the difference. Buffers slow down
+# less than the clk tree's wires from the slow to the fast corner, so the
+# chain cannot match both: it is sized so that axi_clk is as late against
+# clk at the slow corner as it is early at the fast one, measured and
+# resized until the two differ by 10 ps at most.
+proc build_chain {block port_net loads length} {
+  global chain_cells
+  foreach cell $chain_cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net [$block getNets] {
+    if {[string match axi_clk_delay_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set chain_cells {}
+
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found x y
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set net    $port_net
+  for {set index 0} {$index < $length} {incr index} {
+    set cell [odb::dbInst_create $block $master axi_clk_delay_$index]
+    $cell setLocation [expr {$x + 2700 + ($index % 8) * 800}] [expr {$y + ($index / 8) * 270}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block axi_clk_delay_${index}_net]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend chain_cells $cell
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc axi_offset {slow_clk fast_clk} {
+  set slow [expr {[flop_arrival axi_clk arrival_max_rise] - $slow_clk}]
+  set fast [expr {[flop_arrival axi_clk arrival_min_rise] - $fast_clk}]
+  return [list $slow $fast]
+}
+
+set register_fast [flop_arrival clk arrival_min_rise]
+puts [format "cts.tcl: clk reaches its flops at %.1f ps on average (fast)" $register_fast]
+
+set chain_cells  {}
+set axi_port_net [[$block findBTerm axi_clk] getNet]
+set axi_loads    [$axi_port_net getITerms]
+set chain_length 0
+set step         20.0
+for {set pass 0} {$pass < 6} {incr pass} {
+  lassign [axi_offset $register_arrival $register_fast] slow fast
+  set error [expr {($slow + $fast) / 2}]
+  puts [format "cts.tcl: axi_clk flops %+.1f ps from clk (slow), %+.1f ps (fast), with %d chain buffers" \
+    $slow $fast $chain_length]
+  if {abs($error) <= 5} {
+    break
+  }
+  if {$pass > 0} {
+    set step [expr {max(5.0, ($error - $error_before) / ($chain_length - $length_before))}]
+  }
+  set error_before  $error
+  set length_before $chain_length
+  set chain_length  [expr {max(0, $chain_length - round($error / $step))}]
+  if {$chain_length == $length_before} {
+    break
+  }
+  build_chain $block $axi_port_net $axi_loads $chain_length
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins back on the tree
+# ----------------------------------------------------------------------------
+
+# A slice's own tree adds between its views' shortest and longest clock
+# paths, so its pin is due that much before the top's flops, taking the
+# middle of the two. An SRAM is clocked 20 ps before them, which helps its
+# 50 ps input hold.
+set channel [open [lindex $::env(TOP_SLICE_LIBS) 0] r]
+set text    [read $channel]
+close $channel
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> slice_shortest] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> slice_longest]} {
+  error "cts.tcl: the slow slice model gives no clock tree latency"
+}
+set slice_latency [expr {($slice_shortest + $slice_longest) / 2}]
+puts [format "cts.tcl: slice clock latency %.1f to %.1f ps (slow model)" $slice_shortest $slice_longest]
+
+# Macro             early by (ps)
+set early_by [dict create \
+  fakeram7_64x256   20 \
+  corr_slice        $slice_latency]
+
+# A point the given distance outside the macro's edge nearest to its pin
+proc outside_point {inst x y step} {
+  set box [$inst getBBox]
+  set gaps [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+  set nearest ""
+  foreach {gap point} $gaps {
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set chosen  $point
+    }
+  }
+  return $chosen
+}
+
+# The tree net whose driver arrives within 10 ps of the wanted time, the
+# nearest to the pin; failing that, the closest in time
+proc pick_net {candidates wanted pin_x pin_y} {
+  global dbu
+  set best      ""
+  set best_cost ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set miss     [expr {abs($arrival - $wanted)}]
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost     [expr {$miss <= 10 ? $distance : 1e6 + $miss}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best      $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Each pin gets a buffer of its own beside it, fed first from a net that
+# arrives a buffer's 15 ps before the pin's target. The long feed wire then
+# makes the pin late by a varying amount, so the feed is chosen again up to
+# five times, each time earlier by the miss measured.
+set hung {}
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry pin root master
+  set target [expr {$register_arrival - [dict get $early_by $master]}]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set candidates [tree_nets $root]
+  lassign [pick_net $candidates [expr {$target - 15}] $pin_x $pin_y] net arrival
+
+  set name   clkbuf_macro_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  lassign [outside_point [$pin getInst] $pin_x $pin_y [expr {2 * $dbu}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  lappend hung [list $pin $buffer $target $candidates [expr {$target - 15}] $master]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set pass 0} {$pass < 5} {incr pass} {
+  set moved   0
+  set updated {}
+  foreach entry $hung {
+    lassign $entry pin buffer target candidates wanted master
+    set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+    set miss    [expr {$arrival - $target}]
+    if {abs($miss) > 10} {
+      set wanted [expr {$wanted - $miss}]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set net [lindex [pick_net $candidates $wanted $pin_x $pin_y] 0]
+      set input [$buffer findITerm A]
+      if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+        incr moved
+      }
+    }
+    lappend updated [list $pin $buffer $target $candidates $wanted $master]
+  }
+  set hung $updated
+  puts "cts.tcl: pass $pass moved $moved macro clock feeds"
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# What each macro's registers now see against the top's flops
+foreach entry $hung {
+  lassign $entry pin buffer target candidates wanted master
+  set pin_name "[[$pin getInst] getName]/clk"
+  set arrival  [get_property [get_pins $pin_name] arrival_max_rise]
+  set internal [expr {$master eq "corr_slice" ? $slice_latency : 0}]
+  puts [format "cts.tcl: %-48s from %-36s pin %6.1f ps, registers %6.1f ps, top flops %6.1f ps" \
+    $pin_name [[[$buffer findITerm A] getNet] getName] $arrival [expr {$arrival + $internal}] $register_arrival]
+}
+
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold  -scenes fast
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+
+# Setup is repaired at the slow corner with scan_en and test_mode held at 0
+# as in sign-off's func mode, hold at both corners with them free, so shift
+# paths are mended too.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+write_db $::env(TOP_OUT)
