@@ -92,11 +92,13 @@ signoff:
 .PHONY: ci help
 
 # The closing line is printed only when every step above has passed, since
-# make stops at the first failure.
-CI_STEPS := model-test function-top function-slice slice-ci early-slice early-top
+# make stops at the first failure. Coverage has run in CI since the RTL
+# freeze.
+CI_STEPS := model-test function-top function-slice coverage slice-ci early-slice early-top
 
 ci:
-	$(MAKE) --no-print-directory $(CI_STEPS) SLICE_EARLY_ODB=build/corr_slice/ci/3_3_detail_place.odb
+	$(MAKE) --no-print-directory $(CI_STEPS) SLICE_EARLY_ODB=build/corr_slice/ci/3_3_detail_place.odb \
+	  COVERAGE_JOBS=$(JOBS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 help:

@@ -4,7 +4,7 @@
 
 FLAT_DIR           ?= build/flat_timing
 FLAT_TOP_NETLIST   ?= build/shannon_corr/6_final.v
-FLAT_TOP_SPEF      ?= build/shannon_corr/6_final_{corner}.spef
+FLAT_TOP_SPEF      ?= build/shannon_corr/views/shannon_corr_{corner}.spef
 FLAT_SLICE_NETLIST ?= build/corr_slice/views/corr_slice.v
 FLAT_SLICE_SPEF    ?= build/corr_slice/views/corr_slice_{corner}.spef
 FLAT_SDC           ?= flow/shannon_corr.sdc

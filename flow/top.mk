@@ -5,6 +5,8 @@
 TOP_BUILD        := build/shannon_corr
 TOP_THREADS      ?= 8
 TOP_CPUS         ?= 0-7
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_CPUS    ?= 0-11
 TOP_OPENROAD     := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) -log
 
 # ----------------------------------------------------------------------------
@@ -67,7 +69,13 @@ $(eval $(call top_stage,stitch,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_SL
 $(eval $(call top_stage,repair,       $(TOP_BUILD)/3_2_stitch.odb $(TOP_TIMING),                  3_3_repair))
 $(eval $(call top_stage,detail_place, $(TOP_BUILD)/3_3_repair.odb $(TOP_TIMING),                  3_4_detail_place))
 $(eval $(call top_stage,cts,          $(TOP_BUILD)/3_4_detail_place.odb $(TOP_TIMING),            4_1_cts))
-$(eval $(call top_stage,detail_route, $(TOP_BUILD)/5_1_grt.odb,                                   5_2_route))
+
+# Detailed routing runs wider, at its own pinned thread count
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_BUILD)/5_2_route.log flow/top/detail_route.tcl
+
 $(eval $(call top_stage,final,        $(TOP_BUILD)/5_2_route.odb,                                 6_final))
 
 # Scan swap by the slice flow's own script

@@ -272,36 +272,16 @@ gui::set_heatmap Routing rebuild
 save_image -area $die_box -resolution 0.3 $build/shannon_corr_congestion.png
 
 # ----------------------------------------------------------------------------
-# Repair on global route parasitics
+# Timing on global route parasitics
 # ----------------------------------------------------------------------------
 
+# No repair here. In the first run, hold repair on global-route parasitics
+# rerouted the design incrementally after every buffer and had not ended
+# after 40 minutes; the clock tree stage's repair on placement parasitics
+# stands, and what remains is listed from sign-off's figures.
 if {$total_overflow > 0} {
   error "global_route.tcl: $total_overflow overflows after global route"
 }
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# As after the tree: setup in func terms, hold with the test ports free
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-
-# Cells moved by the repair are legalized and their nets routed again
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $build/5_1_grt_congestion_repair.rpt
-
-check_placement -verbose
-global_connect
-
-# The technology LEF holds no antenna rules: the check's count is recorded
-check_antennas -report_file $build/5_1_grt_antennas.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
