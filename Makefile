@@ -92,8 +92,7 @@ signoff:
 .PHONY: ci help
 
 # The closing line is printed only when every step above has passed, since
-# make stops at the first failure. Coverage has run in CI since the RTL
-# freeze.
+# make stops at the first failure.
 CI_STEPS := model-test function-top function-slice coverage slice-ci early-slice early-top
 
 ci:

@@ -69,11 +69,15 @@ with no overflow. R11 is covered by top-synth-1 (48,936 cells).
 
 R9 stays open. The CI flow check finds no unconstrained endpoint in the
 slice, and the slice's ``shift`` hold at FF passes (+12.5 ps in
-slice-route-1), but the scan shift simulation through every chain is not
-built and the top is not routed.
+slice-route-1). The scan shift simulation now runs through every chain: both
+slice chains on the routed slice and all twelve top chains on the top's
+clock-tree netlist pass (gate-1). The top is not routed yet, and 2,634 SI
+pins still miss hold after its clock tree (top-cts-1).
 
 S1 does not hold as stated for sign-off. In slice-route-1 the ``shift`` mode
 left no register clock pin without a clock and timed the scan paths between
 clock-gated registers at SS, TT and FF, the worst FF hold being +12.5 ps on a
-path into an SI pin. The row stays open until the same holds at the top and
-the flat timing run covers ``shift`` with ``scan_en`` and ``test_mode`` free.
+path into an SI pin. The flat timing script now times ``shift`` with
+``scan_en`` and ``test_mode`` free as well as held, but it has run only on
+the top at global route without parasitics, so the row stays open until it
+runs on the routed top.

@@ -16,7 +16,16 @@ slice-place-1      corr_slice      detailed placement      +20.4        0       
 slice-route-1      corr_slice      GDS, SIGNOFF PASS       +55.7        0         +12.5        0         0          22,441 cells, 60.4% of 10,040 um2
 top-synth-1        shannon_corr    synthesis               -            -         -            -         -          48,936 cells, 7,918 um2, 16 SRAMs
 top-place-1        shannon_corr    global route            +48.2        0         +6.5         0         -          54,879 cells, 24.6% of the core
+top-cts-1          shannon_corr    global route after      -183.0       -16,820   -91.7        0         -          73,929 cells, 29.2% of the core
+                                   the clock tree
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
-and murphi-1, and the own checks' failure runs in checks-1.
+and murphi-1, the four-state run and coverage in function-2, the scan shift,
+bank latency and rate on netlists in gate-1, and the own checks' failure
+runs in checks-1 and checks-2. top-cts-1's slack is at global route with the
+router's parasitics, setup in ``func`` terms and hold with the test ports
+free; its TNS is that of every setup endpoint with the test ports free.
+
+slice-route-1's sign-off was run again with signoff 1.6d on the same
+database and gave ``SIGNOFF PASS corr_slice: 28 passed``.
