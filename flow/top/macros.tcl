@@ -44,11 +44,30 @@ if {[dict size $srams] != 8} {
 # Slices alternate R0 and MY, so neighbours face each other with like edges:
 # logic to logic across the channels of columns 0-1 and 2-3, SRAMs to SRAMs
 # across the middle one.
+#
+# place_macro moves an origin up to the 0.048 um grid, which widened two
+# channels to 10.008 um in top-cts-1. The origins are put on that grid here,
+# one pitch apart, with the pitch rounded down so that no channel is wider
+# than its limit.
+set macro_grid  0.048
+set slice_pitch [expr {floor(($slice_width + $slice_channel) / $macro_grid) * $macro_grid}]
+set first_x     [expr {ceil($slice_channel / 2 / $macro_grid) * $macro_grid}]
 foreach index [lsort [dict keys $slices]] {
-  set x [expr {$index * $column_pitch + $slice_channel / 2}]
+  set x [expr {$first_x + $index * $slice_pitch}]
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
   place_macro -macro_name [dict get $slices $index] \
     -location [list $x $slice_y] -orientation $orientation
+}
+
+# The channels between slices stay plain: the placer put up to 1,399 cells
+# in each in top-cts-1, which the floorplan's limit does not allow.
+foreach index {0 1 2} {
+  set west_box [[$block findInst [dict get $slices $index]] getBBox]
+  set east_box [[$block findInst [dict get $slices [expr {$index + 1}]]] getBBox]
+  odb::dbBlockage_create $block \
+    [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+  puts [format "macros.tcl: channel %d plain, %.3f um wide" $index \
+    [expr {double([$east_box xMin] - [$west_box xMax]) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
