@@ -34,7 +34,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/pin_plan.rst`), the full RTL of both levels, the testbench (twelve runs, passing at both levels with mutants and coverage within their bars), the four-state reset run, the Python reference model, the two Murphi models, the constraints of both modes and levels, the `corr_slice` flow to GDS with its hand-off views and a full sign-off, the top flow script by script to GDS and views, the top's scan stitching, clock trees and global route, the scan shift simulation and the flat timing script, and the CI checks.
 
-Open: the top's clock trees, which leave setup and hold misses (causes and the changes for the next run in top-cts-1); the slice channels, which hold logic and two of which are 8 nm too wide; the top's detailed routing, GDS, views and full sign-off, so no miss of the top is in `signoff/pending` yet; flat timing on the routed netlists, which decides the partition budgets; the scan shift, bank latency and rate runs on the routed top; the request queue's last-entry write, which no test reaches (function-2); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
+Open: the top's clock trees, which leave setup and hold misses (causes and the changes for the next run in top-cts-1); the slice channels, which held logic and two of which were 8 nm too wide in top-cts-1 (the flow now blocks them and keeps each at 9.96 um, not yet run through placement); the top's detailed routing, GDS, views and full sign-off, so no miss of the top is in `signoff/pending` yet; flat timing on the routed netlists, which decides the partition budgets; the scan shift, bank latency and rate runs on the routed top; the request queue's last-entry write, which no test reaches (function-2); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
 
 Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level.
 
