@@ -88,7 +88,7 @@ Cause                                                 Next run
 ====================================================  ===================================================================
 Flops below the slice row hang on leaves fed over     A clock trunk of its own for the south band, rooted at the
 long wires from the slice channels                    ``clk`` port, balanced against the main tree
-Each clock gate drives 256 to 400 flops, so its       Clock gates cloned to about 32 flops each, placed among them
+Each clock gate drives 256 to 400 flops, so its       Clock gates nearer their flops; cloning alone was tried (below)
 subtree adds about 200 ps after the gate
 The ``clk`` port sits at the die's south-west         Trunk on M7 with large buffers from the port to the tree's root
 corner, 200 ps of repeated wire before the root
