@@ -100,6 +100,15 @@ Logic in the slice channels (733, 1,170 and 1,399     Placement blockages over t
 cells) and two channels of 10.008 um                  so that no channel exceeds 10.0 um
 ====================================================  ===================================================================
 
+One change was tried on the same placement without being taken into the
+flow: each clock gate of more than 32 flops was cloned, 464 clones in all,
+each placed among its flops. Before repair the tree then left 6,105 hold
+endpoints below zero (the kept tree's repair found 11,433 below its 10 ps
+margin, a count not taken the same way) but setup at -493 ps over 589
+endpoints, with ``clk`` reaching its flops at 674 ps at SS, because the
+clones join the tree builder's macro tree and the registers are delayed to
+match it.
+
 5 Global route
 ==============
 
