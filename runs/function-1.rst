@@ -1,6 +1,6 @@
-=====================================
+=======================================
 function-1: bench, coverage and mutants
-=====================================
+=======================================
 
 The testbench ran under ``signoff run --only lock,design,bench`` and
 ``--only mutants,coverage`` at both levels, on the RTL of commit e08a909.

@@ -1,6 +1,6 @@
-=====================================
+=============================================
 function-2: four-state reset run and coverage
-=====================================
+=============================================
 
 1 Four-state reset run
 ======================

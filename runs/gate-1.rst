@@ -1,6 +1,6 @@
-=====================================
+=====================================================
 gate-1: scan shift, bank latency and rate on netlists
-=====================================
+=====================================================
 
 The gate-level runs use the routed slice's netlist (slice-route-1) and, for
 the top, the netlist written from the clock-tree database of top-cts-1,

@@ -1,6 +1,6 @@
-=====================================
+===============================================
 slice-route-1: corr_slice routed and signed off
-=====================================
+===============================================
 
 The slice went from its placed database through the clock tree, global and
 detailed routing, fill and GDS, and ``signoff run signoff/corr_slice.toml``

@@ -1,6 +1,6 @@
-=====================================
+============================================
 slice-synth-1: first synthesis of corr_slice
-=====================================
+============================================
 
 ORFS synthesis of ``corr_slice`` at LANES = 32, corner WC, flat, with the
 ``read_slang`` front end and DFFHQx4 kept out so that every flop maps to

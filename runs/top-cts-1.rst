@@ -1,6 +1,6 @@
-=====================================
+====================================================================
 top-cts-1: shannon_corr stitched, clock trees built, globally routed
-=====================================
+====================================================================
 
 The top flow ran again from its floorplan on the routed slice's views
 (slice-route-1): scan swap, global placement, scan stitching, repair,

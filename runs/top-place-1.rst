@@ -1,6 +1,6 @@
-=====================================
+====================================================
 top-place-1: shannon_corr placed and globally routed
-=====================================
+====================================================
 
 The top flow ran from synthesis through detailed placement and one global
 route, with the slices as the abstract of the placed slice (slice-place-1).

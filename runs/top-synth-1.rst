@@ -1,6 +1,6 @@
-=====================================
+============================================
 top-synth-1: first synthesis of shannon_corr
-=====================================
+============================================
 
 ORFS synthesis of the top with ``corr_slice`` as a black box, corner WC,
 ``read_slang`` front end. The counts against the plan are listed below.
