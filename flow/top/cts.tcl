@@ -11,6 +11,9 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Legalisation may move a cell up to 300 rows, so that buffers dropped into
+# the plain slice channels reach the channels' ends.
+
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -184,7 +187,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     break
   }
   build_chain $block $axi_port_net $axi_loads $chain_length
-  detailed_placement
+  detailed_placement -max_displacement {500 300}
   estimate_parasitics -placement
 }
 
@@ -274,7 +277,7 @@ foreach entry $macro_clocks {
   lappend hung [list $pin $buffer $target $candidates [expr {$target - 15}] $master]
   incr index
 }
-detailed_placement
+detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement
 
 for {set pass 0} {$pass < 5} {incr pass} {
@@ -332,7 +335,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
-detailed_placement
+detailed_placement -max_displacement {500 300}
 optimize_mirroring
 check_placement -verbose
 

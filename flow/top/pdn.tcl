@@ -16,6 +16,24 @@ cut_rows \
   -halo_width_x $keep_out \
   -halo_width_y $keep_out
 
+# Row pieces inside the plain slice channels go, so that no cell, tap or
+# end cap can stand there under the channels' placement blockages.
+set block   [ord::get_db_block]
+set removed 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
+        [$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "pdn.tcl: $removed row pieces removed from the slice channels"
+
 # Taps every 25 um keep every cell well inside the kit's 30 um rule
 tapcell \
   -distance       25 \
