@@ -214,47 +214,57 @@ set early_by [dict create \
   fakeram7_64x256   20 \
   corr_slice        $slice_latency]
 
-# A point the given distance outside the macro's edge nearest to its pin
-proc outside_point {inst x y step} {
-  set box [$inst getBBox]
-  set gaps [list \
-    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
-    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
-    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
-    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
-  set nearest ""
-  foreach {gap point} $gaps {
-    if {$nearest eq "" || $gap < $nearest} {
-      set nearest $gap
-      set chosen  $point
-    }
-  }
-  return $chosen
+# The feed buffer's delay, from its input to the macro pin, modelled as a
+# buffer and a wire of the given length and scaled by what was measured
+proc feed_delay {length scale} {
+  return [expr {$scale * (15.0 + 0.25 * $length)}]
 }
 
-# The tree net whose driver arrives within 10 ps of the wanted time, the
-# nearest to the pin; failing that, the closest in time
-proc pick_net {candidates wanted pin_x pin_y} {
+# The tree net whose driver, with the feed's delay added, comes nearest to
+# the pin's target, among the nets driven within 150 um of the pin; a
+# nearer net wins a tie, at 0.05 ps per um
+proc pick_net {candidates target pin_x pin_y scale} {
   global dbu
   set best      ""
   set best_cost ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set miss     [expr {abs($arrival - $wanted)}]
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost     [expr {$miss <= 10 ? $distance : 1e6 + $miss}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best      $candidate
-      set best_cost $cost
+  foreach limit {150 1e9} {
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$length > $limit} {
+        continue
+      }
+      set miss [expr {abs($arrival + [feed_delay $length $scale] - $target)}]
+      set cost [expr {$miss + 0.05 * $length}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best      [list $net $arrival $x $y $length]
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   return $best
 }
 
-# Each pin gets a buffer of its own beside it, fed first from a net that
-# arrives a buffer's 15 ps before the pin's target. The long feed wire then
-# makes the pin late by a varying amount, so the feed is chosen again up to
-# five times, each time earlier by the miss measured.
+# Each pin gets a buffer of its own, placed at the driver of the tree net
+# that feeds it, so that the long wire hangs on the buffer and the tree net
+# carries only one more input beside its driver. A feed buffer near the pin
+# loaded the tree net with the whole wire and moved the arrivals of its
+# other sinks (slices up to 207 ps from their target). The feed is chosen
+# again up to five times, with the feed delay scaled by the one measured.
+proc hang {buffer net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
 set hung {}
 set index 0
 foreach entry $macro_clocks {
@@ -262,19 +272,16 @@ foreach entry $macro_clocks {
   set target [expr {$register_arrival - [dict get $early_by $master]}]
   lassign [$pin getAvgXY] found pin_x pin_y
   set candidates [tree_nets $root]
-  lassign [pick_net $candidates [expr {$target - 15}] $pin_x $pin_y] net arrival
+  set net [lindex [pick_net $candidates $target $pin_x $pin_y 1.0] 0]
 
   set name   clkbuf_macro_$index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  lassign [outside_point [$pin getInst] $pin_x $pin_y [expr {2 * $dbu}]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  lappend hung [list $pin $buffer $target $candidates [expr {$target - 15}] $master]
+  hang $buffer $net
+  lappend hung [list $pin $buffer $target $candidates 1.0 $master]
   incr index
 }
 detailed_placement -max_displacement {500 300}
@@ -284,33 +291,37 @@ for {set pass 0} {$pass < 5} {incr pass} {
   set moved   0
   set updated {}
   foreach entry $hung {
-    lassign $entry pin buffer target candidates wanted master
-    set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
-    set miss    [expr {$arrival - $target}]
+    lassign $entry pin buffer target candidates scale master
+    set pin_name [[$pin getInst] getName]/clk
+    set arrival  [get_property [get_pins $pin_name] arrival_max_rise]
+    set miss     [expr {$arrival - $target}]
     if {abs($miss) > 10} {
-      set wanted [expr {$wanted - $miss}]
+      set input    [$buffer findITerm A]
+      set feed     [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
       lassign [$pin getAvgXY] found pin_x pin_y
-      set net [lindex [pick_net $candidates $wanted $pin_x $pin_y] 0]
-      set input [$buffer findITerm A]
+      lassign [$buffer getLocation] x y
+      set length   [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set scale    [expr {max(0.5, min(4.0, ($arrival - $feed) / [feed_delay $length 1.0]))}]
+      set net      [lindex [pick_net $candidates $target $pin_x $pin_y $scale] 0]
       if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
+        hang $buffer $net
         incr moved
       }
     }
-    lappend updated [list $pin $buffer $target $candidates $wanted $master]
+    lappend updated [list $pin $buffer $target $candidates $scale $master]
   }
   set hung $updated
   puts "cts.tcl: pass $pass moved $moved macro clock feeds"
   if {$moved == 0} {
     break
   }
+  detailed_placement -max_displacement {500 300}
   estimate_parasitics -placement
 }
 
 # What each macro's registers now see against the top's flops
 foreach entry $hung {
-  lassign $entry pin buffer target candidates wanted master
+  lassign $entry pin buffer target candidates scale master
   set pin_name "[[$pin getInst] getName]/clk"
   set arrival  [get_property [get_pins $pin_name] arrival_max_rise]
   set internal [expr {$master eq "corr_slice" ? $slice_latency : 0}]
