@@ -23,13 +23,15 @@ set report [open $build/5_1_grt_report.txt w]
 # stops after them if any edge overflows.
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# tee runs its body as written, with no substitution, so the command is
+# built first with the report's path in it.
+set route_command [list global_route \
+  -allow_congestion \
+  -verbose \
+  -congestion_report_file $build/5_1_grt_congestion.rpt]
+
 pin_access
-tee -file $build/5_1_grt_tool.txt -variable route_log {
-  global_route \
-    -allow_congestion \
-    -verbose \
-    -congestion_report_file $build/5_1_grt_congestion.rpt
-}
+tee -file $build/5_1_grt_tool.txt -variable route_log $route_command
 
 # ----------------------------------------------------------------------------
 # Overflow by layer
