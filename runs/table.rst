@@ -18,6 +18,8 @@ top-synth-1        shannon_corr    synthesis               -            -       
 top-place-1        shannon_corr    global route            +48.2        0         +6.5         0         -          54,879 cells, 24.6% of the core
 top-cts-1          shannon_corr    global route after      -183.0       -16,820   -91.7        0         -          73,929 cells, 29.2% of the core
                                    the clock tree
+top-cts-2          shannon_corr    global route after      -47.0        -93       -155.8       187       -          77,148 cells, plain channels
+                                   the clock tree
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -29,3 +31,7 @@ free; its TNS is that of every setup endpoint with the test ports free.
 
 slice-route-1's sign-off was run again with signoff 1.6d on the same
 database and gave ``SIGNOFF PASS corr_slice: 28 passed``.
+
+top-cts-2's slack is that of the clock-tree stage with placement
+parasitics; its global route overflowed, so no slack was read there. Its
+trial of a 45 um south band routed with no overflow (section 6).
