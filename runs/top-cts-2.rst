@@ -1,6 +1,6 @@
-===============================================================
+==================================================================
 top-cts-2: shannon_corr with plain slice channels, to global route
-===============================================================
+==================================================================
 
 The top flow ran again from its macro placement with the slice channels
 kept plain (placement blockages over the three channels, no rows inside
