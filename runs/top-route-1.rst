@@ -1,0 +1,136 @@
+===============================================================
+top-route-1: shannon_corr from its clock tree to detailed route
+===============================================================
+
+The top flow ran on from top-cts-2's clock-tree database (flow as of
+commit 2e38136, unchanged since) through global route and into detailed
+routing, with the global route stage as of commit d051ea4: five congestion
+iterations, and the overflow that remains reported and handed to detailed
+routing instead of stopping the flow. This is the first pass's attempt to
+reach GDS however dirty the result, as top-cts-2 had stopped at global
+route.
+
+Detailed routing had not ended when this record was written (section 3),
+so the top still has no routed database, GDS, hand-off views or full
+``signoff run``, and the project checks have not run on a routed top
+netlist. Nothing in this record is a sign-off figure.
+
+1 Stages
+========
+
+==================  =========  ==============  ==============  ================================================
+Stage               Time       Setup (ps)      Hold (ps)       Notes
+==================  =========  ==============  ==============  ================================================
+clock tree          -          -47.0           -155.8          top-cts-2's database, placement parasitics
+global route        35 min     -80.4           -145.3          187 overflows; router's parasitics (section 2)
+detailed route      over 3 h   -               -               not ended: 43 violations after iteration 7
+==================  =========  ==============  ==============  ================================================
+
+All stages ran at eight threads on cores 0 to 7, detailed routing at
+twelve on cores 0 to 11 (22 to 26 GB).
+
+2 Global route
+==============
+
+With five congestion iterations the router left the same 187 overflows as
+top-cts-2's separate global route (M2 19, M3 2, M4 69, M5 3, M6 94; 102 of
+122 markers below the slice row), so the stage is repeatable at this
+setting. The pictures are those of top-cts-2 (shannon_corr_grt2.png and
+shannon_corr_grt2_congestion.png).
+
+Timing on the router's parasitics, with ``scan_en`` and ``test_mode`` free
+(the flow's mode), is listed below.
+
+==========================  ===========  ============  =================================================================
+Check                       Worst (ps)   TNS (ps)      Worst path
+==========================  ===========  ============  =================================================================
+setup, SS                   -80.4        -4,604        ``cost_ready`` into the enable of ``u_collector.u_skid.u_out_icg``
+hold, SS and FF             -145.3       -35,380       ``u_reference_skid.out_data[120]`` into
+                                                       ``u_collector.capture_cost[9]`` (-121.9 ps at FF)
+==========================  ===========  ============  =================================================================
+
+Both worst paths lie in the south band, below the slice row: the setup miss
+is the collector's output clock gate, whose clock pin comes early on its
+gated branch, and the hold miss is a scan path between collector registers
+on branches of different depth (top-cts-2, section 3).
+
+3 Detailed route
+================
+
+Detailed routing on M2 to M7 (clock nets M4 to M7) gave the violation
+counts listed below.
+
+=========  ===========  =========
+Iteration  Violations   Time
+=========  ===========  =========
+0          34,134       52 min
+1          5,604        60 min
+2          3,865        32 min
+3          209          19 min
+4          74           7 min
+5          69           23 min
+6          43           14 min
+7          43           7 min
+=========  ===========  =========
+
+From the fourth iteration on, the router worked on one core for most of
+each pass, and it was still running when this record was written. The router's report after iteration 5 lists 69 violations: 22
+shorts, 24 end-of-line keep-outs, 11 metal spacings, 7 end-of-line
+spacings, 4 cut shorts and 1 cut spacing. 66 of them lie in one spot of
+about 30 x 10 um in the south band, at x = 210 to 240 um and y = 10 to
+20 um, on M2 to M4, among the reference data bus and the collector's nets.
+That is where the global route overflowed most, so the overflow handed on
+by the global route stage has become a local knot that detailed routing
+untangles only slowly. The router's limit is 64 iterations.
+
+4 Clock tree trial: a south band tree
+=====================================
+
+Beside this run, on the 45 um south band database of top-cts-2's trial
+(section 6 there), the clock tree stage was run with the south band's
+sinks on a tree of their own. The 575 clock sinks below the slice row (553
+flops and 22 clock gates) were moved to a net driven by a buffer at the
+``clk`` port, and one tree builder call listed the port net, that net, the
+``axi_clk`` net and all 38 gated nets, which avoided the crashes of the
+earlier two-call try. The figures are listed below.
+
+=======================================  =================================================
+Figure                                   Value
+=======================================  =================================================
+south band, buffer hung by the builder   +85.3 ps (SS), +59.7 ps (FF) after the rest
+south band, fed from the port            +14.6 ps (SS), -18.5 ps (FF), 12-buffer chain
+``clk`` mean flop arrival                721.5 ps (SS), 386.2 ps (FF)
+slice registers against the flops        +1 to +68 ps (SS)
+SRAM pins against their target           -155 to +223 ps (target 701.5 ps)
+setup before repair, after repair        -237.3 ps, -135.2 ps (TNS -12,300 ps)
+hold after 11,958 hold buffers           -318.3 ps (TNS -461,348 ps)
+setup skew                               474.4 ps: bank 3 ``read_east`` flop at 806 ps
+                                         against bank 3's clock gate at 335 ps
+hold skew                                -301.3 ps: ``u_target_skid.in_ready`` at 328 ps
+                                         into ``u_write_queue.entry[2]`` at 621 ps
+=======================================  =================================================
+
+The band's own tree balances the band against the rest, but the result is
+no better than without it, so it was not taken into the flow. The
+remaining misses come from the tree as a whole: it is 600 to 720 ps deep,
+a clock gate's clock pin comes 300 to 470 ps before the registers whose
+enables reach it, and single registers fed near the root come 300 ps early.
+
+5 Next steps
+============
+
+- Floorplan: the south band needs more room (the 45 um trial routed with
+  no overflow), or the collector's cost registers and the reference data
+  bus need spreading there; detailed routing should start only once global
+  route has no overflow.
+- Clock tree: a shallower tree with the clock gates placed by their
+  registers and their gated branches kept short, so that enable paths keep
+  most of the cycle; flops fed near the root brought to the tree's depth.
+- Detailed routing gets an iteration limit, so that a stage that does not
+  converge ends with its violations listed rather than running on.
+- Hold repair after routing: a trial on the routed slice showed that the
+  filler cells must come out first (with them in, legalising 27 new hold
+  buffers had not ended after 20 minutes), and that the detailed route
+  after the edit starts again from its first pass (318,947 violations in
+  that pass). At the top that costs hours, so hold has to be closed before
+  routing.
