@@ -20,8 +20,8 @@ top-cts-1          shannon_corr    global route after      -183.0       -16,820 
                                    the clock tree
 top-cts-2          shannon_corr    global route after      -47.0        -93       -155.8       187       -          77,148 cells, plain channels
                                    the clock tree
-top-route-1        shannon_corr    detailed route, not     -80.4        -4,604    -145.3       187       43         77,148 cells, plain channels
-                                   ended
+top-route-1        shannon_corr    GDS; full sign-off      -148.4       -17,750   -145.9       187       0          678,216 components with fillers
+                                   not ended
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -38,8 +38,7 @@ top-cts-2's slack is that of the clock-tree stage with placement
 parasitics; its global route overflowed, so no slack was read there. Its
 trial of a 45 um south band routed with no overflow (section 6).
 
-top-route-1's slack is at global route with the router's parasitics, with
-the test ports free; its detailed route had not ended when recorded, and
-its DRC figure is the router's count after iteration 6 (the counts by
-iteration are in the record). It also holds a clock
+top-route-1's slack is sign-off's (``func`` setup at SS, hold at SS, the
+worst corner for hold), and its DRC figure is the router's count after its
+last pass; the kit's deck had not finished when recorded. It also holds a clock
 tree trial with a tree of its own for the south band (section 4).

@@ -1,6 +1,6 @@
-===============================================================
-top-route-1: shannon_corr from its clock tree to detailed route
-===============================================================
+====================================================
+top-route-1: shannon_corr from its clock tree to GDS
+====================================================
 
 The top flow ran on from top-cts-2's clock-tree database (flow as of
 commit 2e38136, unchanged since) through global route and into detailed
@@ -10,10 +10,12 @@ routing instead of stopping the flow. This is the first pass's attempt to
 reach GDS however dirty the result, as top-cts-2 had stopped at global
 route.
 
-Detailed routing had not ended when this record was written (section 3),
-so the top still has no routed database, GDS, hand-off views or full
-``signoff run``, and the project checks have not run on a routed top
-netlist. Nothing in this record is a sign-off figure.
+Detailed routing ended with no violation after nine passes (section 3),
+and the final stage, GDS and hand-off views followed. The full ``signoff
+run`` of the top was started on the routed database and GDS; the checks it
+had finished when this record was written are listed in section 5, and the
+run's end, the project checks on the routed netlists and the misses for
+signoff/pending are still to be recorded.
 
 1 Stages
 ========
@@ -23,7 +25,8 @@ Stage               Time       Setup (ps)      Hold (ps)       Notes
 ==================  =========  ==============  ==============  ================================================
 clock tree          -          -47.0           -155.8          top-cts-2's database, placement parasitics
 global route        35 min     -80.4           -145.3          187 overflows; router's parasitics (section 2)
-detailed route      over 3 h   -               -               not ended: 43 violations after iteration 7
+detailed route      4 h 2 min  -               -               0 violations after iteration 8, 0 antenna violations
+final and GDS       2 min      -               -               593,425 fillers, 678,216 components, GDS merged
 ==================  =========  ==============  ==============  ================================================
 
 All stages ran at eight threads on cores 0 to 7, detailed routing at
@@ -71,17 +74,19 @@ Iteration  Violations   Time
 5          69           23 min
 6          43           14 min
 7          43           7 min
+8          0            27 min
 =========  ===========  =========
 
 From the fourth iteration on, the router worked on one core for most of
-each pass, and it was still running when this record was written. The router's report after iteration 5 lists 69 violations: 22
+each pass. The router's report after iteration 5 lists 69 violations: 22
 shorts, 24 end-of-line keep-outs, 11 metal spacings, 7 end-of-line
 spacings, 4 cut shorts and 1 cut spacing. 66 of them lie in one spot of
 about 30 x 10 um in the south band, at x = 210 to 240 um and y = 10 to
 20 um, on M2 to M4, among the reference data bus and the collector's nets.
 That is where the global route overflowed most, so the overflow handed on
-by the global route stage has become a local knot that detailed routing
-untangles only slowly. The router's limit is 64 iterations.
+by the global route stage became a local knot that detailed routing took
+four passes and 71 minutes to untangle. check_antennas found no net or pin
+violation. The routed picture is shannon_corr_route.png.
 
 4 Clock tree trial: a south band tree
 =====================================
@@ -116,7 +121,50 @@ remaining misses come from the tree as a whole: it is 600 to 720 ps deep,
 a clock gate's clock pin comes 300 to 470 ps before the registers whose
 enables reach it, and single registers fed near the root come 300 ps early.
 
-5 Next steps
+5 Sign-off, first checks
+========================
+
+``signoff run signoff/shannon_corr.toml -j 8 --record`` (signoff 1.6d) had
+given these verdicts when this record was written:
+
+- PASS: lock, size, design, bench (16 items), coverage, mutants,
+  placement, grid, macros, parasitics, corners, power, lvs (7 items).
+- N/A: frozen, rebuilt, antenna (the kit has no antenna rules).
+- FAIL slack: setup in ``func`` at SS -148.4 ps
+  (``u_collector.output_buffer[0]`` into ``u_collector.u_skid.out_data[38]``,
+  566 of 39,776 endpoints, 17.75 ns in all); hold -145.9 ps at SS, -130.6 ps
+  at TT and -121.1 ps at FF in both modes, all on scan inputs of
+  ``u_collector.capture_cost`` from ``u_reference_skid.out_data`` (720,
+  1,298 and 2,247 endpoints).
+- FAIL electrical: 202 pins over the 320 ps slew limit at SS (worst
+  573 ps), 92 to 94 at TT and FF, and one pin 0.04 fF over its capacitance
+  limit at FF.
+- FAIL gatesim: all 24 runs; on the synthesised netlist from random starts
+  (seeds 1 and 3 and all ones) the slice sequencer's assertion
+  ``no_request_bubble`` fires in ``u_slice2``. The slice's own gate runs
+  pass, so the top's reset or start-up of the slices has to be looked at.
+- FAIL structure: four constant outputs (``s_axi_bresp`` and
+  ``s_axi_rresp``, tied to OKAY in the RTL) and 26 unread inputs (low
+  address bits and unused write data bits of the AXI4-Lite port) are not
+  listed under ``[[allow]]`` in the configuration.
+- FAIL crossings: 390 paths between ``axi_clk`` and ``clk`` have no
+  ``[[crossing]]`` entry; the two clocks come from one source at a fixed
+  phase (the SDC times them together), which the configuration does not
+  yet state with ``related_clocks``.
+- FAIL equiv: 8 slice scan inputs (``u_slice*/scan_in[0..1]``) differ from
+  the synthesised netlist, since scan stitching rewires them after
+  synthesis, and the ``[[inserted]]`` entry names only the top's scan
+  ports.
+
+The last three are gaps in the top's sign-off configuration, first run
+now, not findings in the layout. The remaining groups (routing, ir, drc,
+rtl and the rest) were still running.
+
+The project's scan shift simulation passed on the routed top netlist with
+the routed slices: all twelve chains, 25,699 flops, equal to the
+netlists' scan flops (Icarus).
+
+6 Next steps
 ============
 
 - Floorplan: the south band needs more room (the 45 um trial routed with
@@ -126,8 +174,8 @@ enables reach it, and single registers fed near the root come 300 ps early.
 - Clock tree: a shallower tree with the clock gates placed by their
   registers and their gated branches kept short, so that enable paths keep
   most of the cycle; flops fed near the root brought to the tree's depth.
-- Detailed routing gets an iteration limit, so that a stage that does not
-  converge ends with its violations listed rather than running on.
+- Detailed routing took four hours, over half of it in the first two
+  passes; with no overflow handed on, the last passes should shrink.
 - Hold repair after routing: a trial on the routed slice showed that the
   filler cells must come out first (with them in, legalising 27 new hold
   buffers had not ended after 20 minutes), and that the detailed route
