@@ -379,6 +379,21 @@ on both sides of the boundary where the top drives or samples it. The
 starting port budget is 550 ps of outside delay on inputs and 650 ps on
 outputs, and one set of budgets holds in all four placements.
 
+Flat timing of the first routed top with its four routed slices (run
+top-route-1) neither confirms nor yet replaces these budgets. Setup across
+every slice boundary is met in all four placements, by at least 311 ps
+into the slices and 61 ps out of them at SS, but the top presents up to
+731 ps of outside delay to the outputs of ``u_slice2`` and ``u_slice3``,
+over the 650 ps budget, which the slices' early outputs (261 to 271 ps
+against 320 allowed) make up. Hold across the boundary misses at FF by
+0.6 to 17.5 ps into all four slices and by 2.3 and 28.2 ps out of
+``u_slice0`` and ``u_slice2``: the top's earliest arrivals fall below the
+minimum budgets of 0 ps, by as much as 169 ps at the outputs. The budgets
+are to be restated from the next flat timing run, once the top's clock
+tree is rebuilt: the output budget has to cover the outside delay seen
+then, and the top's hold repair has to meet the minimum budgets at every
+slice pin.
+
 Inside the slice, a two-entry command queue feeds the tap sequencer, which
 turns each command into 25 read requests. The reference SRAM is read once per
 pixel into an operand register. Read data meets the operand in the dot

@@ -14,8 +14,8 @@ Detailed routing ended with no violation after nine passes (section 3),
 and the final stage, GDS and hand-off views followed. The full ``signoff
 run`` of the top was started on the routed database and GDS; the checks it
 had finished when this record was written are listed in section 5, and the
-run's end, the project checks on the routed netlists and the misses for
-signoff/pending are still to be recorded.
+run's end, the bank latency and rate runs on the routed netlists and the
+misses for signoff/pending are still to be recorded.
 
 1 Stages
 ========
@@ -156,13 +156,36 @@ given these verdicts when this record was written:
   synthesis, and the ``[[inserted]]`` entry names only the top's scan
   ports.
 
-The last three are gaps in the top's sign-off configuration, first run
-now, not findings in the layout. The remaining groups (routing, ir, drc,
-rtl and the rest) were still running.
+- FAIL clocks: ``clk`` port registers up to 90 ps from their mean (limit
+  50 ps, ``u_collector.stall``) and five clock pins over the 60 ps clock
+  slew at TT.
+- PASS: exceptions, constrained, sdc.
+
+The structure, crossings and equiv misses are gaps in the top's sign-off
+configuration, first run now, not findings in the layout. With the allowed
+constant outputs and unread inputs listed and ``axi_clk`` and ``clk``
+declared related, ``signoff run --only structure,crossings,equiv`` passed
+structure (7 of 7) and crossings (2 of 2). ``[[inserted]]`` takes only
+top-level ports, so the slices' rewired scan inputs cannot be declared;
+equiv stays open as a tool row in signoff/pending, with the scan shift
+simulation standing in. The remaining groups (routing, ir, drc, rtl and
+the rest) were still running.
 
 The project's scan shift simulation passed on the routed top netlist with
 the routed slices: all twelve chains, 25,699 flops, equal to the
 netlists' scan flops (Icarus).
+
+The project's flat timing (``make flat-timing``: the routed top and four
+copies of the routed slice, each with its SPEF, in sta) gave FAIL, with the
+top's own paths as sign-off has them (setup -148.4 ps SS, hold -145.9 ps
+SS and -121.1 ps FF) and hold misses across the slice boundary at FF: 0.6
+to 17.5 ps into all four slices, 2.3 and 28.2 ps out of ``u_slice0`` and
+``u_slice2``. Setup across every boundary is met (at least +311 ps into
+and +61 ps out of the slices at SS). The top presents up to 731 ps of
+outside delay to slice outputs against the 650 ps budget, and its earliest
+arrivals fall up to 169 ps below the minimum budgets of 0 ps. Inside the
+slices hold is +6.4 to +13.2 ps at FF. doc/plan.rst states what this means
+for the budgets. The six sessions took 438 s, four at a time.
 
 6 Next steps
 ============

@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route.png)
 
-The design is **not signed off**. `corr_slice` is routed to GDS and gives SIGNOFF PASS at its own level (run slice-route-1, 28 checks passed, confirmed again with signoff 1.6d). `shannon_corr` is routed to GDS for the first time (run top-route-1: global route handed on with 187 overflows, detailed route ended with no violation after nine passes, LVS passes). It misses setup (-148.4 ps) and hold (-145.9 ps), slew limits and its gate-level runs, and three groups fail on gaps in its sign-off configuration; its first full `signoff run` had not ended when recorded, so no top row is in `signoff/pending` yet.
+The design is **not signed off**. `corr_slice` is routed to GDS and gives SIGNOFF PASS at its own level (run slice-route-1, 28 checks passed, confirmed again with signoff 1.6d). `shannon_corr` is routed to GDS for the first time (run top-route-1: global route handed on with 187 overflows, detailed route ended with no violation after nine passes, LVS passes). It misses setup (-148.4 ps) and hold (-145.9 ps), slew and clock limits and its gate-level runs; these misses stand in `signoff/pending`, with one `tool:` row (equiv: the slices' rewired scan inputs cannot be declared as inserted, and the scan shift simulation stands in). Its first full `signoff run` had not ended when recorded (DRC, IR drop and routing still running).
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/pin_plan.rst`), the full RTL of both levels, the testbench (twelve runs, passing at both levels with mutants and coverage within their bars), the four-state reset run, the Python reference model, the two Murphi models, the constraints of both modes and levels, the `corr_slice` flow to GDS with its hand-off views and a full sign-off, the top flow script by script to GDS and views, the top's scan stitching, clock trees and global route, the scan shift simulation and the flat timing script, and the CI checks.
 
-Open: the top's timing, from its clock trees (causes in top-cts-1, top-cts-2 and top-route-1: a tree 600 to 720 ps deep, clock gates clocked 300 to 470 ps before the registers that drive their enables, and the flops below the slice row fed over the slices; a tree of their own for those flops balanced them but did not improve the misses, top-route-1 section 4); the top's slew misses (202 pins at SS); the top's gate-level runs, where a slice sequencer assertion fires from random starts (top-route-1 section 5); three gaps in the top's sign-off configuration (allowed constant outputs and unread inputs, the fixed phase of `axi_clk` and `clk`, the slices' rewired scan inputs); the south band of 30 um, which overflows at global route (a 45 um band routed with no overflow in a trial); the end of the top's first full sign-off run and its rows in `signoff/pending`; flat timing, bank latency and rate on the routed netlists, which decide the partition budgets; the request queue's last-entry write, which no port-level traffic can reach since the slices run in lock-step (reasoned, not proven, in `tb/README.rst`); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
+Open: the top's timing, from its clock trees (causes in top-cts-1, top-cts-2 and top-route-1: a tree 600 to 720 ps deep, clock gates clocked 300 to 470 ps before the registers that drive their enables, and the flops below the slice row fed over the slices; a tree of their own for those flops balanced them but did not improve the misses, top-route-1 section 4); the top's slew misses (202 pins at SS); the top's gate-level runs, where a slice sequencer assertion fires from random starts (top-route-1 section 5); the top's sign-off configuration, whose allowed constant outputs and unread inputs and related clocks were added after the first run (structure and crossings then pass in a run of their own); the south band of 30 um, which overflows at global route (a 45 um band routed with no overflow in a trial); the end of the top's first full sign-off run; flat timing on the routed netlists, which fails on the top's own paths and on hold across the slice boundary at FF (up to 28.2 ps), so the partition budgets in `doc/plan.rst` are to be restated; bank latency and rate on the routed netlists; the request queue's last-entry write, which no port-level traffic can reach since the slices run in lock-step (reasoned, not proven, in `tb/README.rst`); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
 
 Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level.
 
