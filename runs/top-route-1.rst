@@ -160,6 +160,9 @@ given these verdicts when this record was written:
   50 ps, ``u_collector.stall``) and five clock pins over the 60 ps clock
   slew at TT.
 - PASS: exceptions, constrained, sdc.
+- FAIL ir: static drop 2.81% on VDD (at ``clkbuf_macro_3``) and 3.60% on
+  VSS (at ``u_slice0``) against the limit of 2.0%.
+- FAIL rtl: the same 8 slice scan inputs as in equiv differ from the RTL.
 
 The structure, crossings and equiv misses are gaps in the top's sign-off
 configuration, first run now, not findings in the layout. With the allowed
@@ -167,9 +170,9 @@ constant outputs and unread inputs listed and ``axi_clk`` and ``clk``
 declared related, ``signoff run --only structure,crossings,equiv`` passed
 structure (7 of 7) and crossings (2 of 2). ``[[inserted]]`` takes only
 top-level ports, so the slices' rewired scan inputs cannot be declared;
-equiv stays open as a tool row in signoff/pending, with the scan shift
-simulation standing in. The remaining groups (routing, ir, drc, rtl and
-the rest) were still running.
+equiv and rtl stay open as tool rows in signoff/pending, with the scan shift
+simulation standing in. The remaining groups (routing, drc and the rest)
+were still running.
 
 The project's scan shift simulation passed on the routed top netlist with
 the routed slices: all twelve chains, 25,699 flops, equal to the
@@ -186,6 +189,11 @@ outside delay to slice outputs against the 650 ps budget, and its earliest
 arrivals fall up to 169 ps below the minimum budgets of 0 ps. Inside the
 slices hold is +6.4 to +13.2 ps at FF. doc/plan.rst states what this means
 for the budgets. The six sessions took 438 s, four at a time.
+
+The project's bank latency run on the routed top netlist with the routed
+slices (``make latency-netlist``) gave BANK LATENCY PASS: 9 cycles on all
+eight banks, with the same reads per bank as on the RTL. The rate run on
+that netlist was still building when this record was written.
 
 6 Next steps
 ============
