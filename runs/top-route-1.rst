@@ -14,8 +14,7 @@ Detailed routing ended with no violation after nine passes (section 3),
 and the final stage, GDS and hand-off views followed. The full ``signoff
 run`` of the top was started on the routed database and GDS; the checks it
 had finished when this record was written are listed in section 5, and the
-run's end, the bank latency and rate runs on the routed netlists and the
-misses for signoff/pending are still to be recorded.
+run's last line (the DRC deck had not finished) is still to be recorded.
 
 1 Stages
 ========
@@ -159,7 +158,7 @@ given these verdicts when this record was written:
 - FAIL clocks: ``clk`` port registers up to 90 ps from their mean (limit
   50 ps, ``u_collector.stall``) and five clock pins over the 60 ps clock
   slew at TT.
-- PASS: exceptions, constrained, sdc.
+- PASS: exceptions, constrained, sdc, routing (6 of 6).
 - FAIL ir: static drop 2.81% on VDD (at ``clkbuf_macro_3``) and 3.60% on
   VSS (at ``u_slice0``) against the limit of 2.0%.
 - FAIL rtl: the same 8 slice scan inputs as in equiv differ from the RTL.
@@ -171,8 +170,7 @@ declared related, ``signoff run --only structure,crossings,equiv`` passed
 structure (7 of 7) and crossings (2 of 2). ``[[inserted]]`` takes only
 top-level ports, so the slices' rewired scan inputs cannot be declared;
 equiv and rtl stay open as tool rows in signoff/pending, with the scan shift
-simulation standing in. The remaining groups (routing, drc and the rest)
-were still running.
+simulation standing in. The DRC deck was still running.
 
 The project's scan shift simulation passed on the routed top netlist with
 the routed slices: all twelve chains, 25,699 flops, equal to the
@@ -193,7 +191,8 @@ for the budgets. The six sessions took 438 s, four at a time.
 The project's bank latency run on the routed top netlist with the routed
 slices (``make latency-netlist``) gave BANK LATENCY PASS: 9 cycles on all
 eight banks, with the same reads per bank as on the RTL. The rate run on
-that netlist was still building when this record was written.
+that netlist (``make rate-netlist``, zero-delay) gave RATE NETLIST PASS:
+99.1% of peak in ``workload`` and 96.4% in ``dil1``, the RTL's figures.
 
 6 Next steps
 ============
