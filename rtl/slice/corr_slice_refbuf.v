@@ -146,11 +146,25 @@ module corr_slice_refbuf (
     end
   end
 
+  // Registers start at random in gate-level runs, so the checks wait until
+  // reset has acted once.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && write_go) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && write_go) begin
       no_rewrite_before_read: assert (!written_unread[pending_address]);
     end
-    if (rst_n && read_valid) begin
+    if (reset_seen && rst_n && read_valid) begin
       no_read_before_write: assert (written_unread[read_address]);
     end
   end

@@ -241,8 +241,22 @@ module corr_slice_seq (
     end
   end
 
+  // Registers start at random in gate-level runs, so the check waits until
+  // reset has acted once.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && group_open_q) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && group_open_q) begin
       no_request_bubble: assert (rdreq_valid);
     end
   end
