@@ -45,7 +45,10 @@ repair_timing -hold  -hold_margin  20
 # Cells moved by the repair are legalized and their nets routed again
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+# The incremental pass can leave a few overflows where the first pass left
+# none, and without -allow_congestion it stops the flow with GRT-0232. What
+# it leaves is listed in its report and judged by detailed routing.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 check_placement -verbose
