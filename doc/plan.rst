@@ -369,6 +369,12 @@ are held low while ``test_mode`` is 1. The flow's constraints leave
 passes no edge in OpenSTA and would leave the gated registers untimed and
 without hold repair. Sign-off's ``shift`` mode holds both at 1.
 
+Each write queue entry's registers are placed partly in the south band,
+beside the target skid, and partly in the crossbar channel, beside the
+queue's output register. The clock tree stage therefore gives each entry's
+clock gate a copy for its northern registers, with the same clock, enable
+and test enable, so that no gated branch crosses the slice row.
+
 5 Partition
 ===========
 
@@ -416,23 +422,25 @@ on the west edge.
 ================  ===========  =============================================================================
 Band              y (um)       Contents
 ================  ===========  =============================================================================
-south band        0 to 30      stream skid registers, write queue, reference distribution, scheduler,
+south band        0 to 45      stream skid registers, write queue, reference distribution, scheduler,
                                collector, cost output registers
-slice row         30 to 185    ``u_slice0`` to ``u_slice3`` from west to east, channels of 10 um or less
-crossbar channel  185 to 235   request capture, arbiter (centre), level-1 halves, level-2 muxes,
+slice row         45 to 193    ``u_slice0`` to ``u_slice3`` from west to east, channels of 10 um or less
+crossbar channel  193 to 243   request capture, arbiter (centre), level-1 halves, level-2 muxes,
                                write holding register
-bank rows         235 to 345   banks 0 to 3 (lower row) and 4 to 7 (upper row), one bank pair above a slice
+bank rows         243 to 341   banks 0 to 3 (lower row) and 4 to 7 (upper row), one bank pair above a slice
 ================  ===========  =============================================================================
 
 A bank pair is an SRAM with orientation MY on the west and one with R0 on
 the east, pins facing a channel of about 15 um that holds the address
 register, the two-SRAM mux, the bank output register and the write data
 buffers. The upper row's outputs reach the channel over the lower row on M5
-and M7, which the SRAMs leave free. The crossbar channel is 50 um tall
-because the worst cut, beside a level-1 half, carries about 1,830 wires where
-the channel alone offers about 1,450 tracks. The rest use M6 over the slices
-and the lower bank row. Slices alternate R0 and MY. The die is about 350 x
-350 um, within the 1.2:1 limit on its aspect ratio.
+and M7, which the SRAMs leave free. The south band is 45 um tall, since at
+30 um its global route overflowed below the slice row (run top-cts-2). The
+crossbar channel is 50 um tall because the worst cut, beside a level-1
+half, carries about 1,830 wires where the channel alone offers about 1,450
+tracks. The rest use M6 over the slices
+and the lower bank row. Slices alternate R0 and MY. The die is 336.5 x
+342.4 um, within the 1.2:1 limit on its aspect ratio.
 
 6.2 Partition outline
 ---------------------

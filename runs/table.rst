@@ -22,6 +22,8 @@ top-cts-2          shannon_corr    global route after      -47.0        -93     
                                    the clock tree
 top-route-1        shannon_corr    GDS; full sign-off      -148.4       -17,750   -145.9       187       0          678,216 components with fillers
                                    not ended
+top-cts-3          shannon_corr    clock tree, 45 um       -172.0       -14,639   -179.6       -         -          75,908 cells, plain channels
+                                   south band
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -42,3 +44,10 @@ top-route-1's slack is sign-off's (``func`` setup at SS, hold at SS, the
 worst corner for hold), and its DRC figure is the router's count after its
 last pass; the kit's deck had not finished when recorded. It also holds a clock
 tree trial with a tree of its own for the south band (section 4).
+
+top-cts-3's slack is that of the clock-tree stage with placement
+parasitics (setup in ``func`` terms at SS, hold at FF with the test ports
+free); it was not routed. It also holds the clock tree study that led to
+splitting the write queue's clock gates and a supply grid trial on an IR
+estimate (sections 1 and 4). gate-2 records the gate-level fix of the
+slices' assertions.

@@ -25,7 +25,7 @@ set sram_height  [expr {double([$sram_master getHeight])  / $dbu}]
 # ----------------------------------------------------------------------------
 
 # Band or channel   width
-set south_band      30.0
+set south_band      45.0
 set slice_channel   10.0
 set crossbar_band   50.0
 set bank_channel    15.0

@@ -38,6 +38,73 @@ foreach inst [$block getInsts] {
 puts "cts.tcl: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates split by band
+# ----------------------------------------------------------------------------
+
+# Placement puts about half of each write queue entry in the south band,
+# beside the target skid, and half in the crossbar channel, beside the
+# queue's output register, so one clock gate would drive a branch over the
+# slice row. Its clock pin then came about 260 ps before its registers and
+# 500 ps before the register driving its enable (run top-cts-3). A gate whose
+# registers lie in both bands gets a copy for the crossbar's share, with the
+# same clock, enable and test enable, each placed among its own registers.
+# The few registers beside the slice row's west end stay with the south
+# band's gate: on the northern copy they made a five-level branch.
+source flow/top/bands.tcl
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set south {}
+  set north {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y < $crossbar_y * $dbu} {
+      lappend south $iterm
+    } else {
+      lappend north $iterm
+    }
+  }
+  if {[llength $south] < 16 || [llength $north] < 16} {
+    continue
+  }
+
+  set name  "[$inst getName]_north"
+  set copy  [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach term {CLK ENA SE} {
+    [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_gclk]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $north {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  foreach {gate sinks} [list $inst $south $copy $north] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $gate setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "cts.tcl: $split clock gates split between the south band and the crossbar"
+detailed_placement -max_displacement {500 300}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 

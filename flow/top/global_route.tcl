@@ -281,15 +281,22 @@ save_image -area $die_box -resolution 0.3 $build/shannon_corr_congestion.png
 # Timing on global route parasitics
 # ----------------------------------------------------------------------------
 
-# No repair here. In the first run, hold repair on global-route parasitics
-# rerouted the design incrementally after every buffer and had not ended
-# after 40 minutes; the clock tree stage's repair on placement parasitics
-# stands, and what remains is listed from sign-off's figures.
 if {$total_overflow > 0} {
   puts "WARNING global_route.tcl: $total_overflow overflows after global route, passed to detailed routing"
 }
 
+# Slew and capacitance on the router's wires. Placement parasitics left 202
+# pins over the slew limit at SS in run top-route-1. Only repair_design runs
+# here: hold repair on global-route parasitics rerouted after every buffer
+# and had not ended after 40 minutes in the first run.
+global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design
+detailed_placement -max_displacement {500 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_repair_congestion.rpt
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
