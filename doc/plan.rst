@@ -263,9 +263,11 @@ scheduler never causes.
 The target stream passes a skid register into the eight-beat write queue. In
 each cycle the queue offers the oldest beat whose bank no arbiter queue head
 requests in that cycle, so the write select does not wait for the read
-arbitration. That beat is registered at E3 with the reads, its data passes a
-single write data register at E4 that drives every bank, and it is written
-at E5. Target writes have the lowest priority.
+arbitration. That beat's one-hot select is registered at E3 with the reads;
+in the next cycle its data is muxed from the entry into a single write data
+register at E4 that drives every bank, and it is written at E5. The entry
+cannot change in that cycle, since its slot is freed at E3 and a new beat can
+take it at E4 at the earliest. Target writes have the lowest priority.
 
 4 Clocks, resets and modes
 ==========================

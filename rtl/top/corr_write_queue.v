@@ -66,7 +66,6 @@ module corr_write_queue (
   reg [ENTRIES-1:0] eligible;
   reg [ENTRIES-1:0] select;
   reg [ENTRIES-1:0] oldest;
-  reg [255:0]       select_data;
   reg [15:0]        oldest_row;
 
   always @(*) begin
@@ -81,23 +80,39 @@ module corr_write_queue (
         oldest[i] = oldest[i] & ~(entry_valid[j] & earlier[ENTRIES*j+i]);
       end
     end
-    offer_bank  = 3'd0;
-    offer_word  = 7'd0;
-    select_data = 256'd0;
-    oldest_row  = 16'd0;
+    offer_bank = 3'd0;
+    offer_word = 7'd0;
+    oldest_row = 16'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      offer_bank  = offer_bank | ({3{select[i]}} & entry_x[6*i+:3]);
-      offer_word  = offer_word | ({7{select[i]}} & {entry_row[16*i+:4], entry_x[6*i+3+:3]});
-      select_data = select_data | ({256{select[i]}} & entry_data[256*i+:256]);
-      oldest_row  = oldest_row | ({16{oldest[i]}} & entry_row[16*i+:16]);
+      offer_bank = offer_bank | ({3{select[i]}} & entry_x[6*i+:3]);
+      offer_word = offer_word | ({7{select[i]}} & {entry_row[16*i+:4], entry_x[6*i+3+:3]});
+      oldest_row = oldest_row | ({16{oldest[i]}} & entry_row[16*i+:16]);
     end
   end
 
   assign offer_valid = |eligible;
 
-  // E3 write data, registered with the grants
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+  // The select is registered at E3 with the grants, and the selected entry's
+  // data is muxed in the cycle after it, into the line store's E4 register.
+  // The entry cannot change in that cycle: its valid bit falls at E3, so a
+  // new beat can take its slot at E4 at the earliest. Registering the 256-bit
+  // mux output at E3 instead put the select logic and the mux in one cycle
+  // (run top-cts-3: u_write_queue.write_data, -62.7 ps at placement with
+  // ideal clocks).
+  reg [ENTRIES-1:0] select_q;
+
   always @(posedge clk) begin
-    write_data <= select_data;
+    select_q <= select;
+  end
+
+  always @(*) begin
+    write_data = 256'd0;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      write_data = write_data | ({256{select_q[i]}} & entry_data[256*i+:256]);
+    end
   end
 
   // --------------------------------------------------------------------------
