@@ -371,11 +371,15 @@ are held low while ``test_mode`` is 1. The flow's constraints leave
 passes no edge in OpenSTA and would leave the gated registers untimed and
 without hold repair. Sign-off's ``shift`` mode holds both at 1.
 
-Each write queue entry's registers are placed partly in the south band,
-beside the target skid, and partly in the crossbar channel, beside the
-queue's output register. The clock tree stage therefore gives each entry's
-clock gate a copy for its northern registers, with the same clock, enable
-and test enable, so that no gated branch crosses the slice row.
+A clock gate whose registers lie both in the south band and north of the
+slice row gets a copy for its northern registers at the clock tree stage,
+with the same clock, enable and test enable, so that no gated branch
+crosses the slice row. The ungated registers below the middle of the slice
+row hang from a buffer of their own, which the tree builder then balances
+as one sink against the gates. Without it the builder's register tree put
+its branch points over the slice row on the row's north edge and reached
+the south band over leaf nets of 120 to 170 um, buffered after balancing,
+so those registers came up to 220 ps after the others (run top-cts-4).
 
 5 Partition
 ===========
@@ -464,8 +468,19 @@ signals to M7 and crosses partitions on M6 and M7 only. The target write bus
 crosses the slice row on M7 to the banks. M8 and M9 carry the top's power
 mesh, with M5 straps over the SRAMs to reach their M4 pins. The static drop
 limit of 3% per rail is split into 2.0% for the top and 1.0% inside a slice.
-The top's supply sources are a bump array on M9 at a 50 um pitch. Each SRAM
-is taken as 1.5 mW.
+The top's supply sources are a bump array on M9 at a 50 um pitch, with its
+rows set from the slice row so that both rails have bumps near the slices'
+supply pins. Each SRAM is taken as 1.5 mW.
+
+The core's M5 pairs stand at an eighth of the column pitch (10.511 um), one
+in the middle of each bank channel. An M8 pair straddles the slice row's
+middle, and the M8 pairs are 10.8 um apart, 5.4 um over the slices, since
+most of a slice's drop lies in its M5 pins and the stacks up to M8. The M9
+pairs are 5.556 um apart, with a strap under the middle of every bump
+column. On OpenROAD's estimate with placement parasitics this grid drops
+1.95% (VDD) and 1.87% (VSS), against 3.94% and 4.17% for the earlier grid,
+whose sign-off figures were 2.81% and 3.60% (runs top-route-1 and
+top-cts-4).
 
 7 Size
 ======

@@ -5,8 +5,8 @@
 TOP_BUILD        := build/shannon_corr
 TOP_THREADS      ?= 8
 TOP_CPUS         ?= 0-7
-TOP_ROUTE_THREADS ?= 12
-TOP_ROUTE_CPUS    ?= 0-11
+TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_CPUS    ?= 0-13
 TOP_OPENROAD     := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) -log
 
 # ----------------------------------------------------------------------------

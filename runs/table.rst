@@ -24,6 +24,8 @@ top-route-1        shannon_corr    GDS; full sign-off      -148.4       -17,750 
                                    not ended
 top-cts-3          shannon_corr    clock tree, 45 um       -172.0       -14,639   -179.6       -         -          75,908 cells, plain channels
                                    south band
+top-cts-4          shannon_corr    global route, write     -10.1        -12.8     -34.3        15        -          81,455 cells after the tree,
+                                   select registered                                                                  23,369 of them hold buffers
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -50,4 +52,10 @@ parasitics (setup in ``func`` terms at SS, hold at FF with the test ports
 free); it was not routed. It also holds the clock tree study that led to
 splitting the write queue's clock gates and a supply grid trial on an IR
 estimate (sections 1 and 4). gate-2 records the gate-level fix of the
-slices' assertions.
+slices' assertions. The hold buffer counts that top-cts-3 reported (182 and
+183) are the tool's partial count, as top-cts-4 found.
+
+top-cts-4's slack is that of global route with the router's parasitics
+(setup in ``func`` terms at SS, hold at FF with the test ports free). Its
+global route and clock tree used eight threads; its detailed route runs at
+14.

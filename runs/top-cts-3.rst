@@ -120,8 +120,11 @@ clocked 147 ps before its launch register, since the ungated registers'
 arrivals spread over 200 ps. The worst hold misses are scan paths between
 gated and ungated registers (``u_scheduler.rows_left[0]/SI``).
 
-Hold repair stopped after 182 buffers with RSZ-0064 (unable to repair all
-hold checks within margin), where top-cts-2's repair inserted 11,136. The
+Hold repair stopped with RSZ-0064 (unable to repair all hold checks within
+margin) and reported 182 and 183 buffers, where top-cts-2's repair inserted
+11,136. The reported counts are wrong: the kept tree's database holds 15,696
+more hold buffers than its input, and top-cts-4 traces the stop to the
+repair's pass limit. The
 worst misses are on scan inputs. Why repair stops was not traced; a likely
 cause, not verified, is that their drivers also start setup-critical paths,
 so that a buffer there is refused. Buffers at the load pins

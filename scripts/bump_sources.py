@@ -8,6 +8,11 @@
 # bump every 50 um both ways, VSS offset from VDD by half a pitch, and each
 # bump is a 16 um pad over the M9 straps. Every M9 strap of the bump's net
 # under its pad gets feed points 4 um apart along the strap.
+#
+# The array's rows are set by the slice row, whose middle lies 10 um above a
+# VSS row and 15 um below a VDD row, so both rails have bumps close to the
+# slices' supply pins. The columns are fixed, and flow/top/pdn.tcl centres
+# M9 straps under them.
 
 import sys
 
@@ -18,10 +23,10 @@ PAD_SIZE   = 16.0
 POINT_STEP = 4.0
 LAYER      = "M9"
 
-# Rail  first bump centre (um)
+# Rail  first column (um), row offset from the slice row's middle (um)
 RAILS = {
-    "VDD": (25.0, 25.0),
-    "VSS": (50.0, 50.0),
+    "VDD": (25.0, 15.0),
+    "VSS": (50.0, -10.0),
 }
 
 if len(sys.argv) != 3:
@@ -37,6 +42,13 @@ dbu   = block.getDbUnitsPerMicron()
 die   = block.getDieArea()
 die_w = die.xMax() / dbu
 die_h = die.yMax() / dbu
+
+slices = [inst for inst in block.getInsts() if inst.getMaster().getName() == "corr_slice"]
+if not slices:
+    print("bump_sources: FAIL, no corr_slice in the database")
+    sys.exit(1)
+slice_box    = slices[0].getBBox()
+slice_middle = (slice_box.yMin() + slice_box.yMax()) / 2 / dbu
 
 # ----------------------------------------------------------------------------
 # Straps by net
@@ -62,10 +74,12 @@ for rail in RAILS:
 # ----------------------------------------------------------------------------
 
 lines = []
-for rail, (first_x, first_y) in RAILS.items():
+for rail, (first_x, row_offset) in RAILS.items():
     points = []
     bumps  = 0
-    y = first_y
+    y = (slice_middle + row_offset) % BUMP_PITCH
+    if y < PAD_SIZE / 2:
+        y += BUMP_PITCH
     while y + PAD_SIZE / 2 <= die_h:
         x = first_x
         while x + PAD_SIZE / 2 <= die_w:

@@ -105,13 +105,64 @@ puts "cts.tcl: $split clock gates split between the south band and the crossbar"
 detailed_placement -max_displacement {500 300}
 
 # ----------------------------------------------------------------------------
+# South registers on a buffer of their own
+# ----------------------------------------------------------------------------
+
+# The tree builder spreads one H-tree over every ungated register, from the
+# south band to the bank channels. Its branch points over the slice row are
+# pushed to the row's north edge, so the south band's registers hung on
+# 120 to 170 um leaf nets that were buffered only after balancing. They came
+# at 679 to 830 ps against 611 to 762 ps in the crossbar (run top-cts-3, slow
+# corner). Registers below the middle of the slice row get a buffer placed
+# among them, which makes them a tree of their own that the builder balances
+# against the gated trees.
+set clock_net [[$block findBTerm clk] getNet]
+set south     {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$y < ($slice_y + $slice_height / 2) * $dbu} {
+    lappend south $iterm
+  }
+}
+
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_south]
+set net    [odb::dbNet_create $block clk_south]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $clock_net
+[$buffer findITerm Y] connect $net
+set sum_x 0
+set sum_y 0
+foreach iterm $south {
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  $iterm disconnect
+  $iterm connect $net
+}
+$buffer setLocation [expr {round($sum_x / [llength $south])}] [expr {round($sum_y / [llength $south])}]
+$buffer setPlacementStatus PLACED
+puts "cts.tcl: [llength $south] south registers on clk_south"
+detailed_placement -max_displacement {500 300}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
+# The gates and clkbuf_south form the macro tree. At the builder's own
+# 296 um cluster diameter one leaf net crossed the slice row and was
+# buffered after balancing, so clusters are held to 50 um.
 clock_tree_synthesis \
-  -root_buf              BUFx12f_ASAP7_75t_L \
-  -buf_list              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -root_buf                      BUFx12f_ASAP7_75t_L \
+  -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -macro_clustering_max_diameter 50 \
   -repair_clock_nets
 
 set ::clock_tree_built 1
@@ -411,7 +462,11 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# Hold repair counts -max_passes in endpoints visited, not in passes, and
+# tests it only between passes. At the default of 10,000 it stopped after one
+# pass over the tree's 12,100 failing endpoints, one buffer each.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_passes 100000
 
 detailed_placement -max_displacement {500 300}
 optimize_mirroring

@@ -289,9 +289,9 @@ if {$total_overflow > 0} {
 # pins over the slew limit at SS in run top-route-1. Only repair_design runs
 # here: hold repair on global-route parasitics rerouted after every buffer
 # and had not ended after 40 minutes in the first run.
-global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+global_route -start_incremental
 detailed_placement -max_displacement {500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_repair_congestion.rpt
 

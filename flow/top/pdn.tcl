@@ -53,6 +53,73 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Strap positions
+# ----------------------------------------------------------------------------
+
+source flow/top/bands.tcl
+
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+set slice_box ""
+set bank_box  ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    corr_slice {
+      set slice_box $box
+    }
+    fakeram7_64x256 {
+      if {$bank_box eq "" || [$box xMin] < [$bank_box xMin] ||
+          ([$box xMin] == [$bank_box xMin] && [$box yMin] < [$bank_box yMin])} {
+        set bank_box $box
+      }
+    }
+  }
+}
+if {$slice_box eq "" || $bank_box eq ""} {
+  error "pdn.tcl: no placed corr_slice or fakeram7_64x256"
+}
+set slice_middle   [expr {([$slice_box yMin] + [$slice_box yMax]) / 2.0 / $dbu}]
+set channel_middle [expr {[$bank_box xMax] / double($dbu) + $bank_channel / 2}]
+
+proc grid_offset {position origin pitch} {
+  return [expr {round(fmod($position - $origin + 1000 * $pitch, $pitch) * 1000) / 1000.0}]
+}
+
+# The analysis joins a slice's whole current to the middle of each of its M5
+# supply pins, so an M8 pair straddles the slice row's middle, 0.5 um from it
+# on each side. Without it the slices' M5 carried 2 mA a pin to an M8 strap
+# up to 6 um away. Over the slices the M8 pairs are twice as dense, which
+# the slice row's M6, almost unused at global route, can afford.
+set m8_width   1.6
+set m8_spacing 1.0
+set m8_pitch   10.8
+set m8_offset  [grid_offset [expr {$slice_middle - ($m8_width + $m8_spacing) / 2}] $core_y $m8_pitch]
+set slice_m8_pitch  [expr {$m8_pitch / 2}]
+set slice_m8_offset [grid_offset [expr {$slice_middle - ($m8_width + $m8_spacing) / 2}] \
+                       [expr {[$slice_box yMin] / double($dbu)}] $slice_m8_pitch]
+
+# One M5 pair in the middle of every bank channel, at an eighth of the
+# column pitch. At 10.8 um a channel's rails met a single pair at one end,
+# since the next one fell inside the SRAM halo.
+set m5_pitch   [expr {round($column_pitch / 8 * 1000) / 1000.0}]
+set m5_offset  [grid_offset [expr {$channel_middle - 0.156}] $core_x $m5_pitch]
+
+# Nine M9 pairs every 50 um, with a VSS strap under the middle of each VSS
+# bump column (x = 50 um and every 50 um on) and a VDD strap under each VDD
+# column 25 um away. Each 16 um pad then covers three straps of its net. The
+# columns are those of scripts/bump_sources.py.
+set bump_pitch 50.0
+set m9_width   1.6
+set m9_pitch   [expr {round($bump_pitch / 9 * 1000) / 1000.0}]
+set m9_spacing [expr {round(($bump_pitch / 2 - 4 * $m9_pitch - $m9_width) * 1000) / 1000.0}]
+set m9_offset  [grid_offset $bump_pitch $core_x $m9_pitch]
+
+puts [format "pdn.tcl: M5 pitch %.3f offset %.3f, M8 offset %.3f (%.3f over the slices), M9 pitch %.3f offset %.3f spacing %.3f" \
+  $m5_pitch $m5_offset $m8_offset $slice_m8_offset $m9_pitch $m9_offset $m9_spacing]
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
@@ -63,9 +130,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8 -offset 2.7 -spacing 0.072
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 2.7 -spacing 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 10.8 -offset 2.7 -spacing 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch $m5_pitch -offset $m5_offset -spacing 0.072
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -spacing $m8_spacing
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -spacing $m9_spacing
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -93,12 +160,16 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 # Slices
 # ----------------------------------------------------------------------------
 
-# The slices' supply pins are M5 straps across their full height. The mesh
-# joins them where its M8 straps cross.
+# The slices' supply pins are M5 straps across their full height. Their own
+# M8 pairs join them and rise to the core's M9.
 define_pdn_grid -name slice -macro -cells corr_slice -voltage_domains CORE \
   -grid_over_pg_pins
 
+add_pdn_stripe -grid slice -layer M8 -width $m8_width -pitch $slice_m8_pitch \
+  -offset $slice_m8_offset -spacing $m8_spacing
+
 add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
