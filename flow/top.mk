@@ -76,7 +76,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_BUILD)/5_2_route.log flow/top/detail_route.tcl
 
-$(eval $(call top_stage,final,        $(TOP_BUILD)/5_2_route.odb,                                 6_final))
+# Repair on the routed database's extracted parasitics, with its own
+# detailed route of the nets it touched, at the routing thread count
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
+
+$(eval $(call top_stage,final,        $(TOP_BUILD)/5_3_eco.odb,                                   6_final))
 
 # Scan swap by the slice flow's own script
 $(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb flow/slice/scan.tcl

@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: repair on the routed top's extracted parasitics
+# ----------------------------------------------------------------------------
+
+source flow/top/load.tcl
+
+set ::clock_tree_built 1
+read_sdc flow/shannon_corr.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+set build $::env(TOP_BUILD)
+set block [ord::get_db_block]
+
+if {![grt::have_routes]} {
+  error "eco.tcl: $::env(TOP_IN) holds no global route"
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, read at both corners
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_before.spef
+}
+
+proc report_state {label} {
+  puts "eco.tcl: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_state "before repair"
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+
+# A net's wires are rebuilt only where its pins changed or moved, so each
+# signal net is keyed by its pins and their cells' places.
+proc signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before  {}
+set masters {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [signature $net]
+}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# As at the tree stage, the pass limit counts endpoints visited
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_passes 100000
+
+# One tie cell for each load. A shared TIELO drove eight port buffers at
+# 595 ps of slew (run top-cts-4), which repair_design leaves alone. Placed
+# last, since repair_design crashed on the new tie nets at global route.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {500 300}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Rerouting
+# ----------------------------------------------------------------------------
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco.tcl: $rerouted nets to route again"
+
+global_route -end_incremental -allow_congestion
+global_connect
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc           $build/5_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
+
+check_antennas -report_file $build/5_3_eco_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_state "after repair"
+
+write_db $::env(TOP_OUT)
