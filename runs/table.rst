@@ -26,6 +26,8 @@ top-cts-3          shannon_corr    clock tree, 45 um       -172.0       -14,639 
                                    south band
 top-cts-4          shannon_corr    global route, write     -10.1        -12.8     -34.3        15        -          81,455 cells after the tree,
                                    select registered                                                                  23,369 of them hold buffers
+top-route-2        shannon_corr    detailed route, ECO     -55.4        -181      -51.7        15        0          ECO added 1,443 hold buffers
+                                   reroute not ended
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -59,3 +61,8 @@ top-cts-4's slack is that of global route with the router's parasitics
 (setup in ``func`` terms at SS, hold at FF with the test ports free). Its
 global route and clock tree used eight threads; its detailed route runs at
 14.
+
+top-route-2's slack is OpenROAD's on its own extraction of the routed
+database before the ECO's repair (worst over both corners, test ports
+free), and its DRC figure is the router's count after its last pass. Its
+detailed route ran at 14 threads.

@@ -41,29 +41,10 @@ proc report_state {label} {
 report_state "before repair"
 
 # ----------------------------------------------------------------------------
-# Net signatures
+# Masters before repair
 # ----------------------------------------------------------------------------
 
-# A net's wires are rebuilt only where its pins changed or moved, so each
-# signal net is keyed by its pins and their cells' places.
-proc signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-
-set before  {}
 set masters {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before [$net getName] [signature $net]
-}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
@@ -111,18 +92,19 @@ check_placement -verbose
 # Rerouting
 # ----------------------------------------------------------------------------
 
+# Rerouting only the nets whose pins changed or moved broke 5,481 others
+# in the detailed router (checkConnectivity, then signal 11, run
+# top-route-2), so every signal wire is taken up and the router works from
+# the guides, which stay.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  incr rerouted
 }
 puts "eco.tcl: $rerouted nets to route again"
 

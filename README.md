@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route.png)
 
-The design is **not signed off**. `corr_slice` is routed to GDS and gives SIGNOFF PASS at its own level (run slice-route-1, 28 checks; again on rebuilds in top-cts-3 and, from the current RTL, in top-cts-4). `shannon_corr` was routed to GDS once (run top-route-1: detailed route ended with no violation, LVS passes). It misses setup (-148.4 ps) and hold (-145.9 ps), slew and clock limits and IR drop (3.60% against 2.0%), and its gate-level runs on the final netlist are still to be made again; these misses stand in `signoff/pending`, with two `tool:` rows (equiv and rtl: the slices' rewired scan inputs cannot be declared as inserted, and the scan shift simulation stands in). The top has since been rebuilt with a 45 um south band (run top-cts-3) and then with the write queue's select registered a cycle earlier, the south band's registers on a tree branch of their own, hold repair running to its end and a denser supply grid (run top-cts-4): at global route it reads setup -10.1 ps and hold -34.3 ps with the router's parasitics, with 15 overflows, and it is not yet routed in full.
+The design is **not signed off**. `corr_slice` is routed to GDS and gives SIGNOFF PASS at its own level (run slice-route-1, 28 checks; again on rebuilds in top-cts-3 and, from the current RTL, in top-cts-4). `shannon_corr` was routed to GDS once (run top-route-1: detailed route ended with no violation, LVS passes). It misses setup (-148.4 ps) and hold (-145.9 ps), slew and clock limits and IR drop (3.60% against 2.0%), and its gate-level runs on the final netlist are still to be made again; these misses stand in `signoff/pending`, with two `tool:` rows (equiv and rtl: the slices' rewired scan inputs cannot be declared as inserted, and the scan shift simulation stands in). The top has since been rebuilt with a 45 um south band (run top-cts-3) and then with the write queue's select registered a cycle earlier, the south band's registers on a tree branch of their own, hold repair running to its end and a denser supply grid (run top-cts-4): at global route it reads setup -10.1 ps and hold -34.3 ps with the router's parasitics, with 15 overflows. Its detailed route ended with no violation in 66 minutes (run top-route-2), reading setup -55.4 ps and hold -51.7 ps on OpenROAD's extraction before the ECO stage's repair; the ECO's reroute had not ended when this was written, so the rebuilt top has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 | Top outline | square within 1.2:1, plain channels at most 10 um | 336.5 x 342.4 um (1.017:1), three channels of 9.960 um with no logic cell (project check passes on the clock-tree database) | top-cts-3 |
 | Static IR drop | 1.0% slice, 2.0% top | 0.42% in the slice (estimate: SRAM power from its view); **missed** at the top: 2.81% VDD, 3.60% VSS by sign-off; the grid now in the flow reads 1.95% and 1.87% on OpenROAD's estimate, not yet judged by sign-off | top-cts-4, top-route-1 |
 | Slice routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | slice-route-1 |
-| Top routing | no violation | 0 router violations after nine passes, 0 antenna violations, sign-off routing and LVS pass; DRC deck not yet finished | top-route-1 |
+| Top routing | no violation | 0 router violations after nine passes, 0 antenna violations, sign-off routing and LVS pass; DRC deck not yet finished; the rebuilt top: 0 router violations after eight passes, 0 antenna violations, before its ECO | top-route-1, top-route-2 |
 | Global route overflow | none | 0 in the slice; **missed** at the top with a 30 um south band: 187 overflows, 102 of 122 markers below the slice row; with the 45 um band 15 overflows (14 on M6 over the lower bank row) | slice-route-1, top-cts-2, top-cts-4 |
 | Scan shift, every chain | flush and pattern intact | 2 slice chains (routed) and 12 top chains (routed top with routed slices) pass | gate-1, top-route-1 |
 | Gate-level runs (sign-off) | every run passes | synthesised top 12 of 12 after the slices' assertions wait for reset, again with the registered write select; the final netlist's runs not made since | gate-2, top-cts-4 |
@@ -36,7 +36,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/pin_plan.rst`), the full RTL of both levels, the testbench (twelve runs, passing at both levels with mutants and coverage within their bars), the four-state reset run, the Python reference model, the two Murphi models, the constraints of both modes and levels, the `corr_slice` flow to GDS with its hand-off views and a full sign-off, the top flow script by script to GDS and views, the top's scan stitching, clock trees and global route, the scan shift simulation and the flat timing script, and the CI checks.
 
-Open: the top's detailed route of the top-cts-4 database (global route there reads setup -10.1 ps and hold -34.3 ps with the router's parasitics, 15 overflows, and four pins over the slew limit on one shared tie cell's net), its repair on the routed database, and a full sign-off of it, which the rows in `signoff/pending` still describe with top-route-1's figures; the top's IR drop by sign-off on the new grid; the top's gate-level runs on the final netlist; flat timing on the routed netlists, which failed on the top's own paths and on hold across the slice boundary at FF in top-route-1 (up to 28.2 ps), so the partition budgets in `doc/plan.rst` are to be restated; the request queue's last-entry write, which no port-level traffic can reach since the slices run in lock-step (reasoned, not proven, in `tb/README.rst`); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
+Open: the ECO stage on the rebuilt top's routed database (run top-route-2: detailed route clean, setup -55.4 ps and hold -51.7 ps on OpenROAD's extraction; the first ECO's partial reroute broke 5,481 untouched nets in the detailed router, and the stage now routes every signal net again from the guides), its final database, GDS and views, and a full sign-off of it, which the rows in `signoff/pending` still describe with top-route-1's figures; the top's IR drop by sign-off on the new grid; the top's gate-level runs on the final netlist; flat timing on the routed netlists, which failed on the top's own paths and on hold across the slice boundary at FF in top-route-1 (up to 28.2 ps), so the partition budgets in `doc/plan.rst` are to be restated; the request queue's last-entry write, which no port-level traffic can reach since the slices run in lock-step (reasoned, not proven, in `tb/README.rst`); the review findings R9 and S1 in `doc/design_review.rst`. The RTL is not frozen: this pass is not complete.
 
 Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level.
 
