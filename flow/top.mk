@@ -7,6 +7,9 @@ TOP_THREADS      ?= 8
 TOP_CPUS         ?= 0-7
 TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_CPUS    ?= 0-13
+# The ECO's reroute leaves five cores to a sign-off run beside it
+TOP_ECO_THREADS   ?= 10
+TOP_ECO_CPUS      ?= 0-9
 TOP_OPENROAD     := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) -log
 
 # ----------------------------------------------------------------------------
@@ -76,11 +79,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_BUILD)/5_2_route.log flow/top/detail_route.tcl
 
-# Repair on the routed database's extracted parasitics, with its own
-# detailed route of the nets it touched, at the routing thread count
+# Repair on the routed database's extracted parasitics, then every signal
+# net routed again from the guides (flow/top/eco.tcl says why)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ \
-	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
 
 $(eval $(call top_stage,final,        $(TOP_BUILD)/5_3_eco.odb,                                   6_final))
@@ -113,11 +116,15 @@ $(TOP_LYT): $(SLICE_PLATFORM)/KLayout/asap7.lyt $(TOP_SLICE_LEF)
 	  --template $< --output $@ --lef-files $(SLICE_LEFS) $(abspath $(TOP_SLICE_LEF)) \
 	  --reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LYT) $(SLICE_DIR)/6_final.gds
+# The DEF is streamed after scripts/def_path_ends.py has split the paths
+# whose short last segment the DEF reader would end short of the database's
+# metal (the script says how).
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LYT) $(SLICE_DIR)/6_final.gds scripts/def_path_ends.py
+	$(PYTHON) scripts/def_path_ends.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final_stream.def
 	GDS_ALLOW_EMPTY='fakeram7_64x256' \
 	klayout -zz \
 	  -rd design_name=shannon_corr \
-	  -rd in_def=$$(realpath $(TOP_BUILD)/6_final.def) \
+	  -rd in_def=$$(realpath $(TOP_BUILD)/6_final_stream.def) \
 	  -rd in_files="$(SLICE_CELL_GDS) $$(realpath $(SLICE_DIR)/6_final.gds)" \
 	  -rd seal_file= \
 	  -rd out_file=$@ \

@@ -55,10 +55,24 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+# The resizer estimates each net it changes from its parasitics source. With
+# the extracted file alone it had none, gave the new nets no wire (EST-0027)
+# and judged its own repair met, while the rerouted database read setup
+# -53.6 ps on a BUFx2 it had put on a 28.6 fF wire (run top-route-2). The
+# incremental global route is made the source here, and the extracted
+# parasitics are read again over its estimate for the nets left alone.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_before.spef
+}
+report_state "extracted parasitics over the global route estimate"
+
+# Margins for the detailed router's detours over the global route's
+# estimate on the nets the repair makes
+repair_design -slew_margin 10 -cap_margin 10
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # As at the tree stage, the pass limit counts endpoints visited
@@ -71,6 +85,8 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
 }
+
+report_state "after repair, on the resizer's estimate for the changed nets"
 
 # Only new and resized cells move in legalisation
 set locked {}
