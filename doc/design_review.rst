@@ -18,11 +18,11 @@ Bench runs are named by their ``+test`` argument.
 ====  ========  =========================================================  ==========================================================  =============================================  ========
 ID    Severity  Failing case                                               Fix                                                         Covered by                                     Status
 ====  ========  =========================================================  ==========================================================  =============================================  ========
-R1    high      Four request credits cannot cover a credit loop of five     Eight credits per slice and an eight-entry queue per        slice assertion on ``rdreq_valid`` in every    covered
+R1    high      Four request credits cannot cover a credit loop of five    Eight credits per slice and an eight-entry queue per        slice assertion on ``rdreq_valid`` in every    covered
                 or six cycles, so a group takes 31 to 38 cycles.           slice in the arbiter.                                       tap cycle; ``workload`` rate figure; read
                                                                                                                                        pipeline Murphi model
-R2    high      A target row's slot depended on a HEIGHT not yet           Rows numbered by a sequence across frames, slot = sequence  ``backtoback`` (HEIGHT 32, 8, 20, 5); row-slot  covered
-                shadowed, so a third frame's row 0 was filed as row 8      mod 16, and only the scheduler frames rows.                 Murphi model with two frames
+R2    high      A target row's slot depended on a HEIGHT not yet           Rows numbered by a sequence across frames, slot = sequence  ``backtoback`` (HEIGHT 32, 8, 20, 5);          covered
+                shadowed, so a third frame's row 0 was filed as row 8      mod 16, and only the scheduler frames rows.                 row-slot Murphi model with two frames
                 of the second.
 R3    high      The start rule waited for rows 0 to 4, which a frame of    Row y starts once rows 0 to min(y + 4, HEIGHT - 1) are      ``heights`` with a watchdog; row-slot Murphi    covered
                 one to four rows never has, so it deadlocked.              stored.                                                     model with HEIGHT 1 to 6
@@ -33,18 +33,18 @@ R5    high      Reference row s + 8 overwrote row s before its last        The b
                 pixels were read.                                          row r waits until row r - 8 has completed.                  reference word is rewritten before it is read
 R6    high      Two facing slice SRAMs left a 10.5 um channel for 528      Both SRAMs stacked on the slice's west edge, pins facing    slice global route overflow beside the SRAM    covered
                 wires against about 380 tracks.                            east; the top's bank pair channel widened to 15 um.         pins; top global route around the bank pairs
-R7    medium    The cost bit formula put costs 16 to 24 beyond bit 255.    Cost t in beat t div 16 at bits 16 (t mod 16) + 15 to      ``distinct``                                   covered
+R7    medium    The cost bit formula put costs 16 to 24 beyond bit 255.    Cost t in beat t div 16 at bits 16 (t mod 16) + 15 to       ``distinct``                                   covered
                                                                            16 (t mod 16).
-R8    medium    A new SHIFT reached the slices while the previous frame's  Dilations and SHIFT travel with each command and its taps.   ``workload`` (last four pixels of each frame)   covered
-                last group was in the pipeline.
-R9    medium    With ``scan_en`` held at 1 in the flow, gated registers    The flow leaves ``scan_en`` and ``test_mode`` free, and     CI flow check for unconstrained endpoints;     open
+R8    medium    A new SHIFT reached the slices while the previous frame's  Dilations and SHIFT travel with each command and its taps.  ``workload`` (last four pixels of each         covered
+                last group was in the pipeline.                                                                                        frame)
+R9    medium    With ``scan_en`` held at 1 in the flow, gated registers    The flow leaves ``scan_en`` and ``test_mode`` free, and     CI flow check for unconstrained endpoints;     covered
                 were untimed and not repaired for hold.                    only sign-off's ``shift`` mode holds them.                  ``shift`` hold at FF; scan shift simulation
 R10   medium    A 30 um crossbar channel gave about 1,450 tracks where     A 50 um channel with M6 over the slices and the lower bank  top global route with slice abstracts, beside  covered
                 about 1,830 wires cross beside each level-1 half.          row; a die of about 350 x 350 um.                           both level-1 halves
 R11   medium    The top's own logic was undercounted.                      Size table corrected, and again from the first synthesis.   top synthesis with the slices as black boxes    covered
 R12   low       With every ring at dilation 1, two banks are read in all   Eight-beat write queue issuing the oldest beat whose bank   ``dil1`` rate figure                           covered
                 25 cycles of a group, and in-order writes barely keep up.  is free.
-S1    medium    Two adjacent scan flops under different clock gates with   Shift timing with ``scan_en`` and ``test_mode`` free at     placed-stage shift check; flat timing in        open
+S1    medium    Two adjacent scan flops under different clock gates with   Shift timing with ``scan_en`` and ``test_mode`` free at     placed-stage shift check; flat timing in        miss
                 a short hold path are not timed if no mode clocks gated    placement and in flat timing, failing on any register
                 registers while shifting.                                  without a clock.                                            ``shift`` at SS and FF
 S2    high      Row y could start before its reference row was written,    Row y also waits until reference row y is complete.         ``reflate``; row-slot Murphi model             covered
@@ -67,17 +67,17 @@ top-place-1, whose busiest bank pair mouth uses 377 of 416 M3 tracks. R10 is
 covered by top-place-1, where the worst level-1 cut carries 1,840 routes
 with no overflow. R11 is covered by top-synth-1 (48,936 cells).
 
-R9 stays open. The CI flow check finds no unconstrained endpoint in the
-slice, and the slice's ``shift`` hold at FF passes (+12.5 ps in
-slice-route-1). The scan shift simulation now runs through every chain: both
-slice chains on the routed slice and all twelve top chains on the top's
-clock-tree netlist pass (gate-1). The top is not routed yet, and 2,634 SI
-pins still miss hold after its clock tree (top-cts-1).
+R9 is covered by top-route-2: the CI flow check finds no unconstrained
+endpoint in the slice, sign-off's ``shift`` hold passes at SS, TT and FF on
+the routed top (and at FF in the slice, +7.1 ps since the rebuild recorded
+in top-cts-4), and the scan shift simulation passes through all twelve top
+chains (25,451 flops) and both slice chains on the routed netlists.
 
-S1 does not hold as stated for sign-off. In slice-route-1 the ``shift`` mode
-left no register clock pin without a clock and timed the scan paths between
-clock-gated registers at SS, TT and FF, the worst FF hold being +12.5 ps on a
-path into an SI pin. The flat timing script now times ``shift`` with
-``scan_en`` and ``test_mode`` free as well as held, but it has run only on
-the top at global route without parasitics, so the row stays open until it
-runs on the routed top.
+S1 does not hold as stated for sign-off: its ``shift`` mode leaves no
+register clock pin without a clock and times the scan paths between
+clock-gated registers (slice-route-1, top-route-2). The row's own test, flat
+timing in ``shift`` with ``scan_en`` and ``test_mode`` free at SS and FF, ran
+on the routed top with its routed slices in top-route-2 and misses: hold
+-6.1 ps at FF into ``u_slice1`` and -5.3 ps at FF on the top's own paths
+(-5.5 ps into ``u_slice1`` with the test ports held). The row stays a miss
+until the top's hold repair meets the restated minimum budgets.

@@ -391,20 +391,35 @@ on both sides of the boundary where the top drives or samples it. The
 starting port budget is 550 ps of outside delay on inputs and 650 ps on
 outputs, and one set of budgets holds in all four placements.
 
-Flat timing of the first routed top with its four routed slices (run
-top-route-1) neither confirms nor yet replaces these budgets. Setup across
-every slice boundary is met in all four placements, by at least 311 ps
-into the slices and 61 ps out of them at SS, but the top presents up to
-731 ps of outside delay to the outputs of ``u_slice2`` and ``u_slice3``,
-over the 650 ps budget, which the slices' early outputs (261 to 271 ps
-against 320 allowed) make up. Hold across the boundary misses at FF by
-0.6 to 17.5 ps into all four slices and by 2.3 and 28.2 ps out of
-``u_slice0`` and ``u_slice2``: the top's earliest arrivals fall below the
-minimum budgets of 0 ps, by as much as 169 ps at the outputs. The budgets
-are to be restated from the next flat timing run, once the top's clock
-tree is rebuilt: the output budget has to cover the outside delay seen
-then, and the top's hold repair has to meet the minimum budgets at every
-slice pin.
+Flat timing of the routed top with its four routed slices (run
+top-route-2, each copy with its own parasitics, SS and FF, in ``func`` and
+``shift``) restates these budgets as follows.
+
+- Inputs, setup: the top presents at most 509 ps of outside delay at SS
+  (u_slice0), and the slices accept 640 ps or more. The 550 ps budget is
+  confirmed.
+- Outputs, setup: the top presents up to 751 ps of outside delay at SS
+  (u_slice3; u_slice2 729 ps, u_slice0 and u_slice1 at most 644 ps), over
+  the 650 ps budget; the slices deliver within 253 ps of the 320 ps
+  allowed, and setup out of every slice is met by 50 ps or more, since
+  the top's capture clocks arrive after the slice's mean clock. The output
+  budget is restated in two parts: 700 ps of outside delay in the slice's
+  own constraints (270 ps allowed at its pins, of which the routed slice
+  uses 253 ps), and 760 ps for the top's side. The slice's constraints
+  still hold 650 ps; the change to 700 ps waits for its next rebuild.
+- Hold at the boundary: the top's earliest arrivals fall below the 0 ps
+  minimum budget (to -30 ps at slice inputs and -70 ps at slice outputs,
+  both counted from the slice's mean clock arrival), and the slices'
+  margins absorb them in every placement but one: into ``u_slice1`` hold
+  misses by 6.1 ps at FF (5.5 ps in ``shift``). Minimum budgets are
+  restated as -30 ps at inputs and -70 ps at outputs, with the top's hold
+  repair to keep 10 ps over them at every slice pin.
+
+The remaining flat misses are the top's own: setup -29.2 ps at SS from
+``tgt_data[215]`` into ``u_target_skid.out_data[215]``, a path that crosses
+the slice row (the flat script times ports against a register's clock
+arrival, sign-off against the clock's source), and hold -5.3 ps at FF with
+the test ports free.
 
 Inside the slice, a two-entry command queue feeds the tap sequencer, which
 turns each command into 25 read requests. The reference SRAM is read once per

@@ -6,7 +6,8 @@ Every run that decided something is listed below, with its record. Timing
 before the clock tree has ideal clocks and placement parasitics. Slack
 figures at routing are sign-off's, with extracted parasitics at SS (setup)
 and FF (hold). Paths through the SRAM rest on its typical-only view and are
-estimates. All runs used eight threads.
+estimates. All runs used eight threads, except the top's detailed routing
+(12 or 14) and its ECO stage (14, then 10), as their records say.
 
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 Run                Level           Stage reached           WNS (ps)     TNS (ps)  Hold (ps)    Overflow  DRC        Area
@@ -26,8 +27,9 @@ top-cts-3          shannon_corr    clock tree, 45 um       -172.0       -14,639 
                                    south band
 top-cts-4          shannon_corr    global route, write     -10.1        -12.8     -34.3        15        -          81,455 cells after the tree,
                                    select registered                                                                  23,369 of them hold buffers
-top-route-2        shannon_corr    detailed route, ECO     -55.4        -181      -51.7        15        0          ECO added 1,443 hold buffers
-                                   reroute not ended
+top-route-2        shannon_corr    GDS; full sign-off,     -19.5        -65.9     +4.7         15        62,662     cell area 12,269 um2 (own cells);
+                                   SIGNOFF FAIL                                                          (deck)     ECO added 148 slew and 147 hold
+                                                                                                                    buffers
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -66,3 +68,22 @@ top-route-2's slack is OpenROAD's on its own extraction of the routed
 database before the ECO's repair (worst over both corners, test ports
 free), and its DRC figure is the router's count after its last pass. Its
 detailed route ran at 14 threads.
+
+top-route-2's slack and area are sign-off's on the final database after
+the ECO stage (setup in ``func`` at SS, hold the worst of every corner and
+mode; cell area counts the top's own cells, the slices being macros). Its
+DRC figure is the judged markers of the kit's deck on 238 of 1,190
+windows; sign-off's routing check counts 43,271 rule misses in the same
+database, from the router's patches that the ECO stage dropped (record,
+section 5.3).
+
+RTL freeze
+==========
+
+With top-route-2 the first full pass is complete: both levels reached GDS
+and a full sign-off run, every miss is listed in signoff/pending, and flat
+timing, the scan shift simulation, bank latency, rate and coverage ran on
+the routed netlists. The RTL is frozen from the commit that records
+top-route-2. A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its record in runs/ quotes the lines
+that call for it. Coverage at both levels is part of CI.

@@ -139,11 +139,15 @@ check_antennas -report_file $build/5_3_eco_antennas.rpt
 # Result
 # ----------------------------------------------------------------------------
 
+# Written before extraction, which drops the detailed router's patches: a
+# database written after it lacked them, and sign-off read 29,177 M2 and
+# 1,571 M3 minimum-area misses and 56,796 V1 enclosure markers in its GDS
+# (run top-route-2)
+write_db $::env(TOP_OUT)
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 report_state "after repair"
-
-write_db $::env(TOP_OUT)
