@@ -204,8 +204,18 @@ GDS files). The ECO's DEF also holds 69,869 stacked V1 and V2 vias with no
 M2 wire between them, against none before. The ECO stage wrote its database
 after ``extract_parasitics``, and sign-off's routing check notes that no
 wire has a patch. The stage now writes the database before extraction, and
-the ECO was started again on that flow; its result is not part of this
-record.
+the ECO was run again on that flow (ECO c, same repair, the reroute again
+0 violations after seven passes) and signed off once more with
+``signoff run -j 15 --record``::
+
+    SIGNOFF FAIL shannon_corr (not signed off): 21 passed; failed: routing;
+    open: equiv, rtl, ir, drc, slack, clocks, electrical
+
+Routing's rules now pass; its only failed item is the pending row kept for
+the lost patches, which is removed. DRC keeps only the supply grid's 472
+M6.W.2 and 91 V7.M7.EN.1 markers (section 5.4). Slack, electrical, clocks,
+ir, equiv and rtl read as in section 5.1 (setup -19.5 ps, hold +4.7 ps).
+runs/signoff.csv holds this run's figures.
 
 5.4 Supply grid vias
 --------------------
