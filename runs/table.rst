@@ -27,7 +27,7 @@ top-cts-3          shannon_corr    clock tree, 45 um       -172.0       -14,639 
                                    south band
 top-cts-4          shannon_corr    global route, write     -10.1        -12.8     -34.3        15        -          81,455 cells after the tree,
                                    select registered                                                                  23,369 of them hold buffers
-top-route-2        shannon_corr    GDS; full sign-off,     -19.5        -65.9     +4.7         15        62,662     cell area 12,269 um2 (own cells);
+top-route-2        shannon_corr    GDS; full sign-off,     -19.5        -65.9     +4.7         15        563        cell area 12,269 um2 (own cells);
                                    SIGNOFF FAIL                                                          (deck)     ECO added 148 slew and 147 hold
                                                                                                                     buffers
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
@@ -73,9 +73,9 @@ top-route-2's slack and area are sign-off's on the final database after
 the ECO stage (setup in ``func`` at SS, hold the worst of every corner and
 mode; cell area counts the top's own cells, the slices being macros). Its
 DRC figure is the judged markers of the kit's deck on 238 of 1,190
-windows; sign-off's routing check counts 43,271 rule misses in the same
-database, from the router's patches that the ECO stage dropped (record,
-section 5.3).
+windows after the ECO was rebuilt with the router's patches kept, all on
+supply grid vias; the first ECO database had 62,662 and 43,271 routing
+misses (record, section 5.3).
 
 RTL freeze
 ==========
