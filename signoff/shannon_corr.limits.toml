@@ -74,3 +74,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rate_pct"          # FIGURE rate_pct of the workload run
 min = 90.0
+
+[[goal]]
+figure = "die_area_um2"            # square outline of about 350 x 350 um
+max = 122500.0
