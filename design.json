@@ -22,6 +22,7 @@
     "rtl/top/corr_reset.v",
     "rtl/top/corr_scheduler.v",
     "rtl/top/corr_skid.v",
+    "rtl/top/corr_write_launch.v",
     "rtl/top/corr_write_queue.v",
     "rtl/top/corr_xbar_l1.v",
     "rtl/top/corr_xbar_l2.v",

@@ -46,7 +46,8 @@ Port                Dir  Width  Description
 ``cost_data``       out  256    cost beat, two per pixel
 ==================  ===  =====  ===================================================
 
-``tgt_ready`` is low while the write queue is full or the next beat's row
+``tgt_ready`` is low while the write queue has no entry left for the next
+beat, counting the beats on their way to it, or while the next beat's row
 sequence n is not below F + 16. ``ref_ready`` is low while the next beat's
 row sequence r is not below C + 8. All three ready and valid outputs come
 from flops.
@@ -92,9 +93,14 @@ always OKAY.
 1.4 Scan and test
 -----------------
 
-The scan ports are listed below. Chains 0 to 10 are clocked by ``clk`` and
-chain 11 by ``axi_clk``. In the RTL the scan outputs are tied low and the
-scan inputs drive nothing. The chains are stitched by the flow.
+The scan ports are listed below. Chains 0 to 6 are clocked by ``clk`` and
+chain 7 by ``axi_clk``. They hold the top's own flops and are stitched by
+the flow, so in the RTL ``scan_in[7:0]`` drive nothing and ``scan_out[7:0]``
+are tied low. Chains 8 to 11 are clocked by ``clk`` and are connected in the
+RTL. Chain 8 + s runs from ``scan_in[8 + s]`` into chain 0 of slice s, from
+that chain's ``scan_out[0]`` into the slice's ``scan_in[1]``, and from its
+``scan_out[1]`` to the top's ``scan_out[8 + s]``. The chain lengths are given
+in the specification.
 
 ================  ===  =====  =============================================
 Port              Dir  Width  Description

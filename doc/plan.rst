@@ -260,14 +260,105 @@ scheduler never causes.
 3.3 Write path
 --------------
 
-The target stream passes a skid register into the eight-beat write queue. In
-each cycle the queue offers the oldest beat whose bank no arbiter queue head
-requests in that cycle, so the write select does not wait for the read
-arbitration. That beat's one-hot select is registered at E3 with the reads;
-in the next cycle its data is muxed from the entry into a single write data
+The target stream passes a skid register into the write launch in the south
+band, which sends each beat across the slice row to the eight-beat write
+queue in the crossbar channel. The launch holds one credit for each queue
+entry and spends one on every beat, so a beat that reaches the queue always
+finds a free entry. It also applies the rule of section 2.3 with its own
+count of launched beats, and accepts a beat of row sequence n only while
+n < F + 16. The queue counts the beats that it receives in the same way and
+gives each entry its row and column from that count.
+
+In each cycle the queue offers the oldest beat whose bank no arbiter queue
+head requests in that cycle, so the write select does not wait for the read
+arbitration. That beat's one-hot select is registered at E3 with the reads.
+In the next cycle its data is muxed from the entry into a single write data
 register at E4 that drives every bank, and it is written at E5. The entry
 cannot change in that cycle, since its slot is freed at E3 and a new beat can
 take it at E4 at the earliest. Target writes have the lowest priority.
+
+Every entry freed at E3 returns its credit. The credit loop of a beat that
+finds its bank free is listed below, counted in ``clk`` edges from the
+launch.
+
+=====  ====================================================================
+Edge   Event
+=====  ====================================================================
+0      beat launched at the south edge of the slice row, credit spent
+1      beat captured at the north edge
+2      beat written into a free entry
+3      entry selected at E3, credit registered at the north edge
+4      credit captured at the south edge
+5      credit counted by the launch
+6      credit spent on the next beat at the earliest
+=====  ====================================================================
+
+A credit is therefore spent again six cycles after it was spent. Eight
+credits sustain one beat in every cycle while every bank is free, as during
+the 320 beats before a frame's first row, and leave two credits for beats
+that wait for their bank. In steady state the stream needs 64 beats per
+400-cycle row, one beat in 6.25 cycles, which a single credit carries alone
+while its beats do not wait. The waits are longest with every ring at
+dilation 1 (section 2.2), and the testbench's dil1 run measures the rate in
+that case.
+
+The queue computes the stored count of section 2.3 and registers it at the
+north edge of the slice row. The launch captures it at the south edge in the
+next cycle and passes it to the scheduler, so the scheduler sees the count
+one cycle later than the queue holds it. The count only grows, and the
+scheduler starts a row only once the count has reached the rows it needs, so
+an older count can delay a row start by a cycle but never lets a row start
+before its target rows are stored. F reaches the launch in the south band
+from the scheduler's own register. The launch's room flag is computed from
+F one cycle before the beat is launched, and the beat enters the queue two
+cycles after its launch. F only grows as well, so a beat that passes the
+check would also pass it on entering the queue, and the check is never less
+strict than the rule of section 2.3.
+
+3.4 Crossings of the slice row
+------------------------------
+
+Nothing of the top stands in the slice row, so a top-level net between the
+south band and the crossbar channel crosses 148 um of slices with no
+repeater. Every such net therefore runs from a register at one edge of the
+row to a register at the other, with no logic between. The floorplan places
+both registers at the row's edges, found by their names, and the crossing
+nets are routed on M7. The crossings are listed below with the RTL's
+register names.
+
+=================  =====  ======  =========================================  ========================================
+Signal             Width  Toward  South edge register                        North edge register
+=================  =====  ======  =========================================  ========================================
+target beat valid  1      north   ``u_write_launch.south_link_valid``        ``u_write_queue.north_link_valid``
+target beat data   256    north   ``u_write_launch.south_link_data``         ``u_write_queue.north_link_data``
+write credit       1      south   ``u_write_launch.south_link_credit``       ``u_write_queue.north_link_credit``
+stored count       16     south   ``u_write_launch.south_link_stored_rows``  ``u_write_queue.north_link_stored_rows``
+core reset         1      north   ``u_reset.south_link_rst_n``               ``u_reset.north_link_rst_n``
+=================  =====  ======  =========================================  ========================================
+
+Synthesis names a register that drives a port directly after the port, so
+in the netlist five of them carry other names: ``u_write_launch.link_valid``,
+``u_write_launch.link_data``, ``u_write_launch.stored_rows``,
+``u_write_queue.link_credit`` and ``u_write_queue.link_stored_rows``. The
+north reset copy is ``u_reset.north_rst_n``. The floorplan script finds the
+netlist names.
+
+The beat, the credit and the stored count are described above, and the
+reset in section 4.3. The registers that capture a crossing have no reset
+of their own and are cleared by the core reset, which outlasts the two
+stages of a crossing. The landing data registers are clocked by the gate
+``u_write_queue.u_north_link_icg``, which stands at the north edge as well.
+Its enable is the crossing valid itself, which the gate captures like a
+register.
+
+No other signal of the top's own logic crosses the row. The arbiter, the
+request queues, the line store and both crossbar levels take nothing from
+the AXI registers, the core control or the scheduler, and return nothing to
+the south band but the credit and the stored count. Their ports to the
+slices are on the slices' north edge. ``scan_en`` and ``test_mode`` enter on
+the west edge in the south band and reach clock gates and SRAM enables on
+both sides without a register. Both are held constant in ``func`` and are
+timed against the 10 ns shift clock in ``shift``.
 
 4 Clocks, resets and modes
 ==========================
@@ -324,6 +415,19 @@ accepted once the core logic behind it is in reset.
 * At release, the core logic leaves reset first and the slave releases its
   ready signals once the core is out of reset.
 
+The core logic's reset has two copies, one for each side of the slice row,
+and both follow the registered core reset by three cycles. The south copy
+is the last of the three delay flops beside the reset entry and serves the
+south band and the slices, whose ``rst_n`` pins are on their south edge. The
+north copy serves the write queue, the arbiter, the line store and the
+crossbar. It is launched from the first delay flop into a register at the
+south edge of the slice row and landed in a register at its north edge
+(section 3.4), so both copies change in the same cycle. The AXI slave's
+hold is taken from the delay flops in the south band, the last of which
+holds the north copy's value in every cycle, so it needs no path across the
+row. The stream skid registers take the reset from the second delay flop,
+one cycle ahead of the core logic (interface document, section 5).
+
 The effect of each reset alone is given below.
 
 ==============  ==========================================================  ==========================================================
@@ -338,9 +442,11 @@ Reset           Clears                                                      Keep
 
 The ports held idle during each reset are listed in the interface document.
 The minimum assertion of ``rst_n`` is 4 ``clk`` cycles, so that the AXI
-domain sees the level at least once and the core reset lasts at least one
-cycle. The minimum assertion of ``axi_rst_n`` is 2 ``axi_clk`` cycles. The
-upstream blocks restart both streams at a frame boundary after ``rst_n``.
+domain sees the level at least once. The core logic is then in reset for at
+least 4 cycles, more than the two cycles that clear the registers of the
+slice-row crossings, which have no reset of their own. The minimum
+assertion of ``axi_rst_n`` is 2 ``axi_clk`` cycles. The upstream blocks
+restart both streams at a frame boundary after ``rst_n``.
 
 4.4 Configuration commit
 ------------------------
@@ -358,15 +464,54 @@ scheduler takes is always complete. A HEIGHT of 0 is committed as 1.
 
 Every flop is a scan flop (``SDFH`` cells, which have only QN, so chains
 invert). Scan flops have no asynchronous reset, so all resets are
-synchronous. Each chain stays in one clock domain, and chains are balanced
-to about 2,500 flops. The slice has two chains, which end on its
-``scan_out`` ports. The top has twelve, chains 0 to 10 on ``clk`` and chain
-11 on ``axi_clk``, and its ``clk`` chains pass through the slices' chains.
+synchronous. Each chain stays in one clock domain. The slice has two
+chains of about 1,130 flops, which end on its ``scan_out`` ports. The top
+has twelve chains, listed below.
+
+=======  ===========  ====================================================  ===========
+Chains   Clock        Contents                                              Flops
+=======  ===========  ====================================================  ===========
+0 to 6   ``clk``      the top's own flops, stitched by the flow             about 2,330
+7        ``axi_clk``  the top's own flops, stitched by the flow             89
+8 to 11  ``clk``      chain 8 + s joins both chains of slice s in the RTL   about 2,265
+=======  ===========  ====================================================  ===========
+
+Chain 8 + s enters slice s at its ``scan_in[0]``, leaves its chain 0 at
+``scan_out[0]`` into ``scan_in[1]``, and leaves its chain 1 at
+``scan_out[1]`` for the top's ``scan_out[8 + s]``.
+
+Because the slice chains are connected in the RTL, the top's RTL and its
+netlist agree on every slice pin. ``scan_out[7:0]`` are tied low in the RTL
+until the flow stitches chains 0 to 7, and ``scan_out[11:8]`` carry the
+slices' outputs, which the slice's RTL ties low.
+
+The flow cuts the top's ``clk`` flops into chains 0 to 6 of equal length
+(2,328 or 2,329 flops in run scan-order-1), and chain 7 holds every
+``axi_clk`` flop. The flops are grouped by clock-gate leaf, which is the
+clock gate that clocks them or else the free clock, on each side of the
+slice row and within each column of the die (a slice and its bank pairs).
+Groups follow each other column by column in order of mean height, and the
+flops of a group follow a snake across bands 2.7 um tall. A scan link
+between two leaves carries the difference of their clock latencies as
+hold. In the order by location alone, 13,892 of the top's 23,369 hold
+buffers protected such links. Now they occur only where one group ends and
+the next begins, 83 times among 16,391 links after the tree, and the tree
+stage inserts 11,533 hold buffers instead of 22,559 (run scan-order-1).
+
+The south side is walked from east to west and the north side from west
+to east. Only chains with northern flops cross the slice row, twice each,
+and the one chain that holds flops of both sides crosses once between
+them. Every chain ends on a south band flop near the scan ports, because
+``scan_out`` has the 500 ps output budget of ``func`` mode, which a
+northern flop missed across the row's unbuffered wire. The stitch stage
+prints each link that crosses the row. The slice's two chains, split at
+the middle of its flops from west to east, follow placement alone.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``corr_icg``, with SE
 driven by ``scan_en``, on the slice operand and reference registers, the
-bank output registers and the collector's group buffers. SRAM chip enables
-are held low while ``test_mode`` is 1. The flow's constraints leave
+stream skid registers, the write path's link and entry registers, the bank
+output registers and the collector's group buffers. SRAM chip enables are
+held low while ``test_mode`` is 1. The flow's constraints leave
 ``scan_en`` and ``test_mode`` free, because an ICG whose SE is held at 1
 passes no edge in OpenSTA and would leave the gated registers untimed and
 without hold repair. Sign-off's ``shift`` mode holds both at 1.
@@ -443,11 +588,11 @@ on the west edge.
 ================  ===========  =============================================================================
 Band              y (um)       Contents
 ================  ===========  =============================================================================
-south band        0 to 45      stream skid registers, write queue, reference distribution, scheduler,
-                               collector, cost output registers
+south band        0 to 45      stream skid registers, write launch, reference distribution, scheduler,
+                               collector, cost output registers, AXI4-Lite registers, reset entry
 slice row         45 to 193    ``u_slice0`` to ``u_slice3`` from west to east, channels of 10 um or less
-crossbar channel  193 to 243   request capture, arbiter (centre), level-1 halves, level-2 muxes,
-                               write holding register
+crossbar channel  193 to 243   write queue, request capture, arbiter (centre), level-1 halves,
+                               level-2 muxes, write holding register
 bank rows         243 to 341   banks 0 to 3 (lower row) and 4 to 7 (upper row), one bank pair above a slice
 ================  ===========  =============================================================================
 
@@ -485,17 +630,79 @@ mesh, with M5 straps over the SRAMs to reach their M4 pins. The static drop
 limit of 3% per rail is split into 2.0% for the top and 1.0% inside a slice.
 The top's supply sources are a bump array on M9 at a 50 um pitch, with its
 rows set from the slice row so that both rails have bumps near the slices'
-supply pins. Each SRAM is taken as 1.5 mW.
+supply pins. The lowest row, 9.1 um from the south edge, holds VDD bumps
+in the VDD columns beside its VSS bumps, because the south band draws the
+most current per area. Each SRAM is taken as 1.5 mW.
+
+The bump plan is listed below. Each bump is a 16 um pad over the M9 straps
+of its net.
+
+====  ================================  ====================================
+Rail  Columns, x (um)                   Rows, y (um)
+====  ================================  ====================================
+VDD   25 to 325, every 50               9.1, then 34.1 to 334.1, every 50
+VSS   50 to 300, every 50               9.1 to 309.1, every 50
+====  ================================  ====================================
 
 The core's M5 pairs stand at an eighth of the column pitch (10.511 um), one
-in the middle of each bank channel. An M8 pair straddles the slice row's
-middle, and the M8 pairs are 10.8 um apart, 5.4 um over the slices, since
-most of a slice's drop lies in its M5 pins and the stacks up to M8. The M9
-pairs are 5.556 um apart, with a strap under the middle of every bump
-column. On OpenROAD's estimate with placement parasitics this grid drops
-1.95% (VDD) and 1.87% (VSS), against 3.94% and 4.17% for the earlier grid,
-whose sign-off figures were 2.81% and 3.60% (runs top-route-1 and
-top-cts-4).
+in the middle of each bank channel. The M8 straps are 0.64 um wide, in pairs
+3.6 um apart over the whole core, and one pair straddles the slice row's
+middle. The M9 pairs are 5.556 um apart, with a strap under the middle of
+every bump column. Each stack from M5 to M8 has eight rows of cuts on V5,
+V6 and V7 at a 78 nm pitch, so that its M6 is 600 nm tall against the
+kit's 640 nm limit across M6. The M8 width follows from that limit, and the
+pitch leaves more than the kit's 1 um between long M8 edges. Most of a slice's
+drop lies in its M5 pins and the stacks up to M8, so the pairs are placed as
+densely over the slices as over the core.
+
+The drop figures of the grid and bump plan are listed below. Sign-off's
+figures come from its IR check on the routed database of run top-route-2.
+OpenROAD's estimates come from that database's placement with its signal
+wires removed and the grid built again, with sign-off's workload activity
+(run top-pdn-1). On the earlier grid the estimate read 0.1 points under
+sign-off on VDD with either bump plan, and 0.04 points over on VSS.
+
+==========================================  ================  ================
+Grid and bumps                              VDD               VSS
+==========================================  ================  ================
+1.6 um M8 at 10.8 um, no south VDD row      2.49% sign-off    1.83% sign-off
+                                            2.37% estimate    1.87% estimate
+1.6 um M8 at 10.8 um, south VDD row         2.15% sign-off    1.83% sign-off
+                                            2.04% estimate    1.87% estimate
+0.64 um M8 at 3.6 um, south VDD row         2.21% estimate    2.21% estimate
+==========================================  ================  ================
+
+The first two grids break the kit's rules on M6 width and V7 enclosure. The
+third is the flow's grid. Its sign-off figure will come from the next
+rebuild of the top, and its estimate is over the top's 2.0% share. Its
+worst points are the slices' supply pins (u_slice1 on VDD, u_slice2 on VSS),
+and no longer the south band.
+
+6.4 Crossing registers
+----------------------
+
+The crossing registers of section 3.4 are placed before global placement and
+fixed there. Each south register stands in the rows just below the slice
+row and its north partner in the rows just above, at the same x, so that
+the wire between them is one straight M7 run over a slice or a channel.
+The 275 pairs are spread evenly over the core's width, with every other
+row left free for the drivers that repair adds and for clock buffers. The
+skid registers stay beside their stream pins at the south edge, and the
+write launch between them and the row's edge.
+
+A crossing wire is about 152 um long, the 148 um row and the two edge rows.
+On M7 at its minimum width of 0.032 um it has about 1.9 kOhm and 22 fF,
+which a flop's own output drives to well over half of the 320 ps slew
+limit at SS. Crossing nets therefore take a wide rule on M7, 0.16 um with
+0.072 um spacing, the next width the layer allows, which cuts the wire's
+resistance to about 0.4 kOhm and adds about a third to its capacitance. The
+global route stage assigns the rule to every signal net with pins on both
+sides of the row and the ECO stage to any that repair adds. The slew budget
+of a crossing net is 80% of the limit at global route (256 ps at SS), which
+leaves the rest to detailed routing and extraction. The stage reports the
+crossing nets and their worst far-end slew. Besides the 275 pairs, the
+crossing nets are ``scan_en`` and ``test_mode`` and eight scan links, whose
+shift-mode timing is at 10 ns.
 
 7 Size
 ======

@@ -7,22 +7,53 @@ module corr_write_queue (
   input  wire         rst_n,
   input  wire         scan_en,
 
-  input  wire         in_valid,
-  output reg          in_ready,
-  input  wire [255:0] in_data,
+  input  wire         link_valid,
+  input  wire [255:0] link_data,
+  output wire         link_credit,
+  output wire [15:0]  link_stored_rows,
 
-  input  wire [15:0]  freed_rows,
   input  wire [7:0]   request_set,
 
   output wire         offer_valid,
   output reg  [2:0]   offer_bank,
   output reg  [6:0]   offer_word,
-  output reg  [255:0] write_data,
-
-  output reg  [15:0]  stored_rows
+  output reg  [255:0] write_data
 );
 
   localparam ENTRIES = 8;
+
+  // --------------------------------------------------------------------------
+  // North edge registers
+  // --------------------------------------------------------------------------
+  // These stand at the north edge of the slice row, facing plain registers
+  // at its south edge. The landing registers take every launched beat and
+  // have no reset, since the core reset outlasts the two stages of a
+  // crossing. The launch side's credits leave a free entry for every beat.
+  reg         north_link_valid;
+  reg [255:0] north_link_data;
+  reg         north_link_credit;
+  reg [15:0]  north_link_stored_rows;
+
+  always @(posedge clk) begin
+    north_link_valid <= link_valid;
+  end
+
+  // The gate's enable is the crossing itself, which it captures like a flop
+  wire link_clk;
+
+  corr_icg u_north_link_icg (
+    .clk         (clk),
+    .enable      (link_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always @(posedge link_clk) begin
+    north_link_data <= link_data;
+  end
+
+  assign link_credit      = north_link_credit;
+  assign link_stored_rows = north_link_stored_rows;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -37,7 +68,6 @@ module corr_write_queue (
 
   reg [PAIRS-1:0] older;
 
-  reg [3:0]  count;
   reg [15:0] beat_row;
   reg [5:0]  beat_x;
 
@@ -118,7 +148,7 @@ module corr_write_queue (
   // --------------------------------------------------------------------------
   // Accept
   // --------------------------------------------------------------------------
-  wire push      = in_valid & in_ready;
+  wire push      = north_link_valid;
   wire last_beat = push & (beat_x == 6'd63);
 
   reg [ENTRIES-1:0] free_slot;
@@ -133,25 +163,16 @@ module corr_write_queue (
     end
   end
 
-  // Row n is accepted only while n < F + 16. The distance n - F is 0 to 16
-  // and shrinks by one when the last beat of a row is taken in this cycle.
-  wire [15:0] rows_ahead = beat_row - freed_rows;
-  wire        room_same  = (rows_ahead[15:4] == 12'd0);
-  wire        room_next  = room_same & (rows_ahead[3:0] != 4'd15);
-
-  wire [3:0] count_next = count + {3'd0, push} - {3'd0, offer_valid};
-
+  // One credit goes back for each entry written to its bank
   always @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= {ENTRIES{1'b0}};
-      count       <= 4'd0;
-      beat_row    <= 16'd0;
-      beat_x      <= 6'd0;
-      in_ready    <= 1'b0;
+      entry_valid       <= {ENTRIES{1'b0}};
+      beat_row          <= 16'd0;
+      beat_x            <= 6'd0;
+      north_link_credit <= 1'b0;
     end else begin
-      entry_valid <= (entry_valid & ~select) | ({ENTRIES{push}} & free_slot);
-      count       <= count_next;
-      in_ready    <= (count_next != 4'd8) & (last_beat ? room_next : room_same);
+      entry_valid       <= (entry_valid & ~select) | ({ENTRIES{push}} & free_slot);
+      north_link_credit <= offer_valid;
       if (push) begin
         beat_x <= beat_x + 6'd1;
       end
@@ -178,7 +199,7 @@ module corr_write_queue (
       );
 
       always @(posedge gated_clk) begin
-        data <= in_data;
+        data <= north_link_data;
         row  <= beat_row;
         x    <= beat_x;
       end
@@ -207,14 +228,15 @@ module corr_write_queue (
   // --------------------------------------------------------------------------
   // Index of the oldest beat not yet written, divided by 64. The count may
   // lead the SRAM write edge (E5) by a cycle, which is safe because a read
-  // of the row reaches its SRAM edge at least eight cycles later.
+  // of the row reaches its SRAM edge at least eight cycles later. Beats on
+  // their way across the slice row are younger than every entry.
   always @(posedge clk) begin
     if (!rst_n) begin
-      stored_rows <= 16'd0;
+      north_link_stored_rows <= 16'd0;
     end else if (entry_valid == {ENTRIES{1'b0}}) begin
-      stored_rows <= beat_row;
+      north_link_stored_rows <= beat_row;
     end else begin
-      stored_rows <= oldest_row;
+      north_link_stored_rows <= oldest_row;
     end
   end
 

@@ -42,13 +42,15 @@ module shannon_corr (
   input  wire         test_mode
 );
 
-  // The flow stitches the scan chains
-  assign scan_out = 12'd0;
+  // Chains 0 to 7 hold the top's own flops and are stitched by the flow.
+  // Chains 8 to 11 each run through the two chains of one slice.
+  assign scan_out[7:0] = 8'd0;
 
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
   wire core_rst_n;
+  wire north_rst_n;
   wire port_rst_n;
   wire core_hold_n;
   wire axi_reset_n;
@@ -59,6 +61,7 @@ module shannon_corr (
     .rst_n       (rst_n),
     .axi_rst_n   (axi_rst_n),
     .core_rst_n  (core_rst_n),
+    .north_rst_n (north_rst_n),
     .port_rst_n  (port_rst_n),
     .core_hold_n (core_hold_n),
     .axi_reset_n (axi_reset_n)
@@ -149,13 +152,17 @@ module shannon_corr (
   );
 
   // --------------------------------------------------------------------------
-  // Target stream and write queue
+  // Target stream, write launch and write queue
   // --------------------------------------------------------------------------
   wire         target_valid;
   wire         target_ready;
   wire [255:0] target_data;
   wire [15:0]  freed_rows;
   wire [15:0]  stored_rows;
+  wire         link_valid;
+  wire [255:0] link_data;
+  wire         link_credit;
+  wire [15:0]  link_stored_rows;
   wire [7:0]   request_set;
   wire         offer_valid;
   wire [2:0]   offer_bank;
@@ -176,20 +183,35 @@ module shannon_corr (
     .out_data  (target_data)
   );
 
+  corr_write_launch u_write_launch (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .in_valid         (target_valid),
+    .in_ready         (target_ready),
+    .in_data          (target_data),
+    .freed_rows       (freed_rows),
+    .stored_rows      (stored_rows),
+    .link_valid       (link_valid),
+    .link_data        (link_data),
+    .link_credit      (link_credit),
+    .link_stored_rows (link_stored_rows)
+  );
+
+  // North of the slice row, on the north copy of the core reset
   corr_write_queue u_write_queue (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .in_valid    (target_valid),
-    .in_ready    (target_ready),
-    .in_data     (target_data),
-    .freed_rows  (freed_rows),
-    .request_set (request_set),
-    .offer_valid (offer_valid),
-    .offer_bank  (offer_bank),
-    .offer_word  (offer_word),
-    .write_data  (write_data),
-    .stored_rows (stored_rows)
+    .clk              (clk),
+    .rst_n            (north_rst_n),
+    .scan_en          (scan_en),
+    .link_valid       (link_valid),
+    .link_data        (link_data),
+    .link_credit      (link_credit),
+    .link_stored_rows (link_stored_rows),
+    .request_set      (request_set),
+    .offer_valid      (offer_valid),
+    .offer_bank       (offer_bank),
+    .offer_word       (offer_word),
+    .write_data       (write_data)
   );
 
   // --------------------------------------------------------------------------
@@ -305,7 +327,7 @@ module shannon_corr (
 
   corr_arbiter u_arbiter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (north_rst_n),
     .rdreq_valid  (rdreq_valid),
     .rdreq_slot   (rdreq_slot),
     .rdreq_col    (rdreq_col),
@@ -324,7 +346,7 @@ module shannon_corr (
 
   corr_line_store u_line_store (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (north_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .bank_enable  (bank_enable),
@@ -359,7 +381,7 @@ module shannon_corr (
 
   corr_xbar_l2 u_xbar_l2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (north_rst_n),
     .select_valid (select_valid),
     .select_east  (select_east),
     .west_data    (west_data),
@@ -399,6 +421,12 @@ module shannon_corr (
   // --------------------------------------------------------------------------
   // Slices
   // --------------------------------------------------------------------------
+  // Each slice's two chains are joined into one top chain
+  wire slice0_scan_middle;
+  wire slice1_scan_middle;
+  wire slice2_scan_middle;
+  wire slice3_scan_middle;
+
   corr_slice u_slice0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -422,8 +450,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[255:0]),
     .tap_valid    (tap_valid[0]),
     .tap_cost     (tap_cost[15:0]),
-    .scan_in      (2'b00),
-    .scan_out     (),
+    .scan_in      ({slice0_scan_middle, scan_in[8]}),
+    .scan_out     ({scan_out[8], slice0_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -451,8 +479,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[511:256]),
     .tap_valid    (tap_valid[1]),
     .tap_cost     (tap_cost[31:16]),
-    .scan_in      (2'b00),
-    .scan_out     (),
+    .scan_in      ({slice1_scan_middle, scan_in[9]}),
+    .scan_out     ({scan_out[9], slice1_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -480,8 +508,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[767:512]),
     .tap_valid    (tap_valid[2]),
     .tap_cost     (tap_cost[47:32]),
-    .scan_in      (2'b00),
-    .scan_out     (),
+    .scan_in      ({slice2_scan_middle, scan_in[10]}),
+    .scan_out     ({scan_out[10], slice2_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -509,8 +537,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[1023:768]),
     .tap_valid    (tap_valid[3]),
     .tap_cost     (tap_cost[63:48]),
-    .scan_in      (2'b00),
-    .scan_out     (),
+    .scan_in      ({slice3_scan_middle, scan_in[11]}),
+    .scan_out     ({scan_out[11], slice3_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
