@@ -34,6 +34,7 @@ STORAGE_CELL = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 MODULE       = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
 INSTANCE     = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
 FLOW_CHAIN   = re.compile(r"chain (\d+) holds (\d+) flops")
+FLOW_WARNING = re.compile(r"WARNING chain \d+ ")
 CHAIN_LINE   = re.compile(r"^chain (\d+) length (\d+) parity (\d) checked (\d+) mismatches (\d+) "
                           r"unknown (\d+) pattern (\d+)$")
 BROKEN_LINE  = re.compile(r"^chain (\d+) length none unknown (\d+) of (\d+) samples$")
@@ -75,13 +76,17 @@ def count_cells(netlists, top):
 
 
 def flow_lengths(log):
+    """Chain lengths that the flow reports, and its warnings on chains."""
     lengths = {}
+    warnings = []
     if log.is_file():
         for line in log.read_text(errors="replace").splitlines():
             match = FLOW_CHAIN.search(line)
             if match:
                 lengths[int(match.group(1))] = int(match.group(2))
-    return lengths
+            elif FLOW_WARNING.search(line):
+                warnings.append(line.strip())
+    return lengths, warnings
 
 
 def move_scan_input(netlist, moved, donor, out):
@@ -195,7 +200,10 @@ def main(argv):
     if other_storage:
         problems.append(f"{other_storage} flops or latches are not scan flops")
 
-    expected = flow_lengths(log)
+    # At the top, chains 8 to 11 run through the slices in the RTL, and the
+    # stitch stage warns when the netlist does not connect them so
+    expected, warnings = flow_lengths(log)
+    problems += [f"flow log: {line}" for line in warnings]
     if not expected:
         problems.append(f"no chain lengths in {log}")
     elif sorted(expected) != list(range(level["chains"])):

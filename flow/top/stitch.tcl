@@ -1,29 +1,34 @@
 # ----------------------------------------------------------------------------
-# stitch.tcl: scan chains by location, one clock a chain
+# stitch.tcl: scan chains by clock-gate leaf, side and location
 # ----------------------------------------------------------------------------
 
 read_db $::env(TOP_IN)
+source flow/top/bands.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set band  [expr {round(2.7 * $dbu)}]
+set pitch [expr {round($column_pitch * $dbu)}]
 
 # ----------------------------------------------------------------------------
-# Clock of each flop
+# Clock and leaf of each flop
 # ----------------------------------------------------------------------------
 
 # Before the tree a flop's clock net is a port's net or a clock gate's
-# output, so the search climbs through gates and buffers to a port.
-proc clock_port {net} {
-  global clock_ports
+# output, so the search climbs through gates and buffers to a port. The
+# nearest gate on the way is the flop's leaf; a flop with none has its
+# port's free clock as its leaf.
+proc clock_source {net} {
+  global clock_sources
   set key [$net getName]
-  if {[info exists clock_ports($key)]} {
-    return $clock_ports($key)
+  if {[info exists clock_sources($key)]} {
+    return $clock_sources($key)
   }
   set port ""
   foreach bterm [$net getBTerms] {
     set port [$bterm getName]
   }
+  set leaf "free $port"
   if {$port eq ""} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -32,62 +37,37 @@ proc clock_port {net} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set port [clock_port [[$inst findITerm CLK] getNet]]
+      set port [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
+      set leaf [$inst getName]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set port [clock_port [[$inst findITerm A] getNet]]
+      lassign [clock_source [[$inst findITerm A] getNet]] port leaf
     } else {
       error "stitch.tcl: clock net $key is driven by $master"
     }
   }
-  set clock_ports($key) $port
-  return $port
+  set clock_sources($key) [list $port $leaf]
+  return $clock_sources($key)
 }
+
+# Flops below the middle of the slice row are south, the rest north, as
+# the clock tree stage splits the gates and the free clock
+set middle [expr {round(($slice_y + $slice_height / 2) * $dbu)}]
 
 set domains {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] port leaf
   if {![dict exists $domains $port]} {
     error "stitch.tcl: [$inst getName] is clocked from $port"
   }
-  set box [$inst getBBox]
-  dict lappend domains $port [list \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  set box  [$inst getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$y < $middle ? "south" : "north"}]
+  dict lappend domains $port [list $x $y $inst $leaf $side [expr {$x / $pitch}]]
 }
-
-# ----------------------------------------------------------------------------
-# Slice chains
-# ----------------------------------------------------------------------------
-
-# Each slice has two chains of its own, split evenly by the slice flow. A
-# top chain takes one of them as its last segment, so the slice chains are
-# counted from the slice netlist to balance the top's share.
-set channel [open $::env(TOP_SLICE_NETLIST) r]
-set slice_flops [regexp -all -line {^\s*SDFH\w+\s} [read $channel]]
-close $channel
-if {$slice_flops == 0} {
-  error "stitch.tcl: $::env(TOP_SLICE_NETLIST) holds no scan flop"
-}
-
-set slice_chains {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "corr_slice"} {
-    continue
-  }
-  foreach index {0 1} {
-    set input  [$inst findITerm "scan_in\[$index\]"]
-    set output [$inst findITerm "scan_out\[$index\]"]
-    lassign [$input getAvgXY] found x y
-    set length [expr {$index == 0 ? ($slice_flops + 1) / 2 : $slice_flops / 2}]
-    lappend slice_chains [list $x $input $output $length "[$inst getName] chain $index"]
-  }
-}
-if {[llength $slice_chains] != 8} {
-  error "stitch.tcl: expected eight slice chains, found [llength $slice_chains]"
-}
-set slice_chains [lsort -real -index 0 $slice_chains]
 
 # ----------------------------------------------------------------------------
 # Chain order
@@ -104,59 +84,128 @@ proc snake {flops band north} {
   foreach row [lsort -integer -[expr {$north ? "increasing" : "decreasing"}] [dict keys $rows]] {
     set direction [expr {$east_bound ? "-increasing" : "-decreasing"}]
     foreach flop [lsort -integer $direction -index 0 [dict get $rows $row]] {
-      lappend order [lindex $flop 2]
+      lappend order $flop
     }
     set east_bound [expr {!$east_bound}]
   }
   return $order
 }
 
-# A stripe runs north in its west half and back south in its east half, so
-# the chain starts and ends near the south, where the slices sit.
-proc stripe_order {flops band} {
-  set flops [lsort -integer -index 0 $flops]
-  set split [expr {[llength $flops] / 2}]
-  return [concat \
-    [snake [lrange $flops 0 [expr {$split - 1}]] $band 1] \
-    [snake [lrange $flops $split end] $band 0]]
+# Flops of one side are grouped by leaf within each column of the die
+# (a slice and its bank pairs). Columns are taken in turn, and within a
+# column the groups go by mean height, north in one column and south in
+# the next. Each group is walked as a snake, so a scan link joins flops of
+# different leaves only where one group ends and the next begins.
+proc side_order {flops band east north} {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [lindex $flop 5] $flop
+  }
+  set order {}
+  foreach column [lsort -integer -[expr {$east ? "increasing" : "decreasing"}] [dict keys $columns]] {
+    set groups {}
+    foreach flop [dict get $columns $column] {
+      dict lappend groups [lindex $flop 3] $flop
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 1]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    foreach group [lsort -real -[expr {$north ? "increasing" : "decreasing"}] -index 0 $ranked] {
+      lappend order {*}[snake [lindex $group 1] $band $north]
+    }
+    set north [expr {!$north}]
+  }
+  return $order
+}
+
+# The south side is walked from east to west, ending northward in its
+# west column, and the north side from west to east, starting northward,
+# so the one chain that holds flops of both sides goes north across the
+# slice row at its west end, beside the scan ports. Returns the two walks.
+proc domain_order {flops band} {
+  set south   {}
+  set north   {}
+  set columns {}
+  foreach flop $flops {
+    if {[lindex $flop 4] eq "south"} {
+      lappend south $flop
+      dict set columns [lindex $flop 5] 1
+    } else {
+      lappend north $flop
+    }
+  }
+  set south_first [expr {[dict size $columns] % 2}]
+  return [list [side_order $south $band 0 $south_first] [side_order $north $band 1 1]]
 }
 
 # ----------------------------------------------------------------------------
-# Chains 0 to 10 on clk, chain 11 on axi_clk
+# Chains 0 to 6 on clk, chain 7 on axi_clk
 # ----------------------------------------------------------------------------
 
-# The clk flops are cut into eleven stripes across the die. The slice chains,
-# west to east, close the stripes 0, 1, 3, 4, 6, 7, 9 and 10, which then hold
-# fewer of the top's own flops, so that every chain has the same length.
-set clk_chains   11
-set clk_flops    [lsort -integer -index 0 [dict get $domains clk]]
-set slice_total  [tcl::mathop::+ {*}[lmap chain $slice_chains {lindex $chain 3}]]
-set chain_target [expr {double([llength $clk_flops] + $slice_total) / $clk_chains}]
-
-set slice_of {}
-foreach rank {0 1 2 3 4 5 6 7} {
-  dict set slice_of [expr {round($rank * 10.0 / 7)}] [lindex $slice_chains $rank]
+# The clk flops are cut into seven chains of equal length. Chains 8 to 11
+# run through the slices' own chains in the RTL and are not touched here.
+#
+# scan_out has the func mode's 500 ps output budget, which a north flop
+# missed across the slice row's unbuffered wire (run scan-order-1). A chain
+# that would end in the north therefore ends on one of the last south
+# flops of the walk instead, which stand in the west column near the scan
+# ports. Its second crossing is then a scan link, which has a whole cycle.
+proc cut_chains {walks count} {
+  lassign $walks south north
+  for {set spare 0} {$spare <= min([llength $south], $count)} {incr spare} {
+    set tail  [lrange $south [expr {[llength $south] - $spare}] end]
+    set order [concat [lrange $south 0 end-$spare] $north]
+    set edge  [expr {[llength $south] - $spare}]
+    set total [expr {[llength $order] + $spare}]
+    set chains {}
+    set start  0
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set length [expr {(($chain + 1) * $total) / $count - ($chain * $total) / $count}]
+      set stop   [expr {$start + $length}]
+      if {$stop > $edge && [llength $tail]} {
+        set stop    [expr {$stop - 1}]
+        set members [concat [lrange $order $start [expr {$stop - 1}]] [lrange $tail 0 0]]
+        set tail    [lrange $tail 1 end]
+      } else {
+        set members [lrange $order $start [expr {$stop - 1}]]
+      }
+      lappend chains $members
+      set start $stop
+    }
+    if {$start == [llength $order] && [llength $tail] == 0} {
+      set north_ends 0
+      foreach members $chains {
+        if {[lindex $members end 4] eq "north"} {
+          incr north_ends
+        }
+      }
+      if {$north_ends == 0 || $spare == min([llength $south], $count)} {
+        return $chains
+      }
+    }
+  }
+  error "stitch.tcl: no cut of [expr {[llength $south] + [llength $north]}] flops into $count chains"
 }
 
 set chains {}
-set start  0
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set share $chain_target
-  if {[dict exists $slice_of $chain]} {
-    set share [expr {$share - [lindex [dict get $slice_of $chain] 3]}]
-  }
-  set stop [expr {$chain == $clk_chains - 1 ? [llength $clk_flops] : $start + round($share)}]
-  dict set chains $chain [stripe_order [lrange $clk_flops $start [expr {$stop - 1}]] $band]
-  set start $stop
+set chain  0
+foreach members [cut_chains [domain_order [dict get $domains clk] $band] 7] {
+  dict set chains $chain $members
+  incr chain
 }
-dict set chains 11 [stripe_order [dict get $domains axi_clk] $band]
+dict set chains 7 [lindex [cut_chains [domain_order [dict get $domains axi_clk] $band] 1] 0]
 
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
 
-# The RTL ties the top's scan_out ports and the slices' scan_in pins low.
-# Their tie nets are collected and dropped once nothing reads them.
+# The RTL ties scan_out[7:0] low. Their tie nets are collected and dropped
+# once nothing reads them.
 set tie_nets {}
 
 proc source_net {block iterm name} {
@@ -178,6 +227,11 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
+proc place_of {x y} {
+  global dbu
+  return [format "(%.1f, %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 dict for {chain order} $chains {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net  [$port getNet]
@@ -186,19 +240,25 @@ dict for {chain order} $chains {
     $port connect $net
   }
 
-  foreach inst $order {
+  # Each link between the two sides is listed, ports counted in the south
+  set previous [list "scan_in\[$chain\]" south]
+  set leaves   0
+  set leaf     ""
+  foreach flop $order {
+    lassign $flop x y inst flop_leaf side
     connect_input [$inst findITerm SI] $net
     set net [source_net $block [$inst findITerm QN] "scan_chain${chain}_[$inst getName]"]
+    if {$side ne [lindex $previous 1]} {
+      puts "stitch.tcl: chain $chain crosses the slice row from [lindex $previous 0] to [$inst getName] [place_of $x $y]"
+    }
+    if {$flop_leaf ne $leaf} {
+      incr leaves
+      set leaf $flop_leaf
+    }
+    set previous [list "[$inst getName] [place_of $x $y]" $side]
   }
-  set length [llength $order]
-  set detail "[llength $order] of the top"
-
-  if {[dict exists $slice_of $chain]} {
-    lassign [dict get $slice_of $chain] x input output slice_length name
-    connect_input $input $net
-    set net [source_net $block $output "scan_chain${chain}_slice"]
-    incr length $slice_length
-    append detail " and $slice_length in $name"
+  if {[lindex $previous 1] ne "south"} {
+    puts "stitch.tcl: chain $chain crosses the slice row from [lindex $previous 0] to scan_out\[$chain\]"
   }
 
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -209,8 +269,44 @@ dict for {chain order} $chains {
   }
   $port connect $net
 
-  set clock [expr {$chain == 11 ? "axi_clk" : "clk"}]
-  puts "stitch.tcl: chain $chain holds $length flops on $clock ($detail)"
+  set clock [expr {$chain == 7 ? "axi_clk" : "clk"}]
+  puts "stitch.tcl: chain $chain holds [llength $order] flops on $clock ($leaves leaf groups)"
+}
+
+# ----------------------------------------------------------------------------
+# Slice chains
+# ----------------------------------------------------------------------------
+
+# Chain 8 + s enters u_slice<s> at scan_in[0], leaves its chain 0 into its
+# chain 1 and ends on scan_out[8 + s], all in the RTL. The connection is
+# checked on the nets, and its length counted from the slice netlist, whose
+# two chains the slice flow splits evenly.
+set channel [open $::env(TOP_SLICE_NETLIST) r]
+set slice_flops [regexp -all -line {^\s*SDFH\w+\s} [read $channel]]
+close $channel
+if {$slice_flops == 0} {
+  error "stitch.tcl: $::env(TOP_SLICE_NETLIST) holds no scan flop"
+}
+
+proc same_net {first second} {
+  return [expr {$first ne "NULL" && $first eq $second}]
+}
+
+for {set slice 0} {$slice < 4} {incr slice} {
+  set chain    [expr {8 + $slice}]
+  set inst     [$block findInst u_slice$slice]
+  set scan_in  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {$inst eq "NULL"} {
+    error "stitch.tcl: no instance u_slice$slice"
+  }
+  if {[same_net $scan_in [[$inst findITerm "scan_in\[0\]"] getNet]] &&
+      [same_net [[$inst findITerm "scan_out\[0\]"] getNet] [[$inst findITerm "scan_in\[1\]"] getNet]] &&
+      [same_net [[$inst findITerm "scan_out\[1\]"] getNet] $scan_out]} {
+    puts "stitch.tcl: chain $chain holds $slice_flops flops on clk (u_slice$slice chains 0 and 1)"
+  } else {
+    puts "stitch.tcl: WARNING chain $chain does not run through u_slice$slice in the netlist"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -240,7 +336,7 @@ puts "stitch.tcl: $removed tie cells removed"
 # Check
 # ----------------------------------------------------------------------------
 
-# Every scan flop's SI is now driven, and every scan port is on a chain
+# Every scan flop's SI is now driven
 set open 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
