@@ -13,6 +13,10 @@
 # VSS row and 15 um below a VDD row, so both rails have bumps close to the
 # slices' supply pins. The columns are fixed, and flow/top/pdn.tcl centres
 # M9 straps under them.
+#
+# The lowest row, 9 um from the south edge, also has VDD bumps in the VDD
+# columns. Without them the south band's cells lay 25 to 37 um from the
+# nearest VDD row, and VDD dropped 2.49% there against 1.83% for VSS.
 
 import sys
 
@@ -27,6 +31,11 @@ LAYER      = "M9"
 RAILS = {
     "VDD": (25.0, 15.0),
     "VSS": (50.0, -10.0),
+}
+
+# Rail  extra row, offset from the slice row's middle (um)
+SOUTH_ROW = {
+    "VDD": -10.0,
 }
 
 if len(sys.argv) != 3:
@@ -73,14 +82,25 @@ for rail in RAILS:
 # Feed points
 # ----------------------------------------------------------------------------
 
-lines = []
-for rail, (first_x, row_offset) in RAILS.items():
-    points = []
-    bumps  = 0
-    y = (slice_middle + row_offset) % BUMP_PITCH
+def lowest_row(offset):
+    y = (slice_middle + offset) % BUMP_PITCH
     if y < PAD_SIZE / 2:
         y += BUMP_PITCH
+    return y
+
+lines = []
+for rail, (first_x, row_offset) in RAILS.items():
+    rows = []
+    y = lowest_row(row_offset)
     while y + PAD_SIZE / 2 <= die_h:
+        rows.append(y)
+        y += BUMP_PITCH
+    if rail in SOUTH_ROW:
+        rows.insert(0, lowest_row(SOUTH_ROW[rail]))
+
+    points = []
+    bumps  = 0
+    for y in rows:
         x = first_x
         while x + PAD_SIZE / 2 <= die_w:
             under = 0
@@ -100,7 +120,6 @@ for rail, (first_x, row_offset) in RAILS.items():
                 sys.exit(1)
             bumps += 1
             x += BUMP_PITCH
-        y += BUMP_PITCH
     text = ", ".join(f'["{LAYER}", {px:.3f}, {py:.3f}]' for px, py in points)
     lines.append(f"sources.{rail} = [{text}]")
     print(f"bump_sources: {rail} has {bumps} bumps and {len(points)} feed points")

@@ -90,13 +90,18 @@ proc grid_offset {position origin pitch} {
 # The analysis joins a slice's whole current to the middle of each of its M5
 # supply pins, so an M8 pair straddles the slice row's middle, 0.5 um from it
 # on each side. Without it the slices' M5 carried 2 mA a pin to an M8 strap
-# up to 6 um away. Over the slices the M8 pairs are twice as dense, which
-# the slice row's M6, almost unused at global route, can afford.
-set m8_width   1.6
+# up to 6 um away.
+#
+# M8 straps are 0.64 um wide, because a stack from M5 to a wider strap leaves
+# M6 wider than the deck's 640 nm limit across the layer. The pairs stand
+# 3.6 um apart everywhere, 1.32 um between pairs against the deck's 1 um
+# between long M8 edges, so that more stacks share the current of their
+# eight rows of cuts. The south band's M5 then runs at most 1.8 um to a stack.
+set m8_width   0.64
 set m8_spacing 1.0
-set m8_pitch   10.8
+set m8_pitch   3.6
 set m8_offset  [grid_offset [expr {$slice_middle - ($m8_width + $m8_spacing) / 2}] $core_y $m8_pitch]
-set slice_m8_pitch  [expr {$m8_pitch / 2}]
+set slice_m8_pitch  $m8_pitch
 set slice_m8_offset [grid_offset [expr {$slice_middle - ($m8_width + $m8_spacing) / 2}] \
                        [expr {[$slice_box yMin] / double($dbu)}] $slice_m8_pitch]
 
@@ -139,7 +144,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default arrays break the deck's via spacing above M6, so the
 # stack through V6 and the M8-M9 vias get explicit cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+#
+# Eight rows of cuts give 600 nm of M6 and leave M7 past the last V7 at both
+# ends. A stack across the full height of the earlier 1.6 um M8 strap left
+# M6 1,536 nm tall and V7 without M7 enclosure.
+set stack_rows 8
+
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -154,7 +165,7 @@ define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 5.4 -offset 1.35 -spacing 0.072
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # ----------------------------------------------------------------------------
 # Slices
@@ -168,7 +179,7 @@ define_pdn_grid -name slice -macro -cells corr_slice -voltage_domains CORE \
 add_pdn_stripe -grid slice -layer M8 -width $m8_width -pitch $slice_m8_pitch \
   -offset $slice_m8_offset -spacing $m8_spacing
 
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
