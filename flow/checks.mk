@@ -89,16 +89,18 @@ coverage-top coverage-slice: coverage-%:
 # ----------------------------------------------------------------------------
 
 # The routed database once it exists, else the placed one. The slices'
-# outline and utilization are judged on the slice's own databases.
+# outline and utilization are judged on the slice's own databases, and the
+# top's pins against the pin plan's tables.
 TOP_CHECK_ODB       ?= $(firstword $(wildcard build/shannon_corr/6_final.odb) build/shannon_corr/3_4_detail_place.odb)
 TOP_CHECK_SLICE     ?= build/corr_slice/3_3_detail_place.odb
 TOP_CHECK_FLOORPLAN ?= build/corr_slice/2_6_pdn.odb
+TOP_CHECK_PIN_PLAN  ?= doc/pin_plan.rst
 TOP_CHECK_PYTHON    := openroad -python -no_init -exit
 
 .PHONY: top-floorplan-check
 top-floorplan-check:
 	@status=0; \
-	$(TOP_CHECK_PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK_ODB) $(TOP_CHECK_SLICE) || status=1; \
+	$(TOP_CHECK_PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK_ODB) $(TOP_CHECK_SLICE) $(TOP_CHECK_PIN_PLAN) || status=1; \
 	$(TOP_CHECK_PYTHON) scripts/check_slice_floorplan.py $(TOP_CHECK_FLOORPLAN) $(TOP_CHECK_SLICE) || status=1; \
 	if [ $$status -eq 0 ]; then echo "top-floorplan-check: PASS"; else echo "top-floorplan-check: FAIL"; fi; \
 	exit $$status

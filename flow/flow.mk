@@ -106,24 +106,53 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_FINAL) $(SLICE_LYT)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The abstract, netlist and each corner's model and parasitics, one
-# openroad session each
+# The abstract and netlist, each corner's model and parasitics and each
+# mode's constraints, one openroad session each. SLICE_VIEW_SET is what the
+# top's flow reads, SLICE_HANDOFF the whole set.
 SLICE_VIEWS     := $(SLICE_DIR)/views
 SLICE_CORNERS   := slow typical fast
+SLICE_MODES     := func shift
 SLICE_VIEW_SET  := $(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice.v \
                    $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/corr_slice_$(corner).lib)
+SLICE_HANDOFF   := $(SLICE_VIEW_SET) $(SLICE_VIEWS)/corr_slice.gds \
+                   $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/corr_slice_$(corner).spef) \
+                   $(foreach mode,$(SLICE_MODES),$(SLICE_VIEWS)/corr_slice_$(mode).sdc) \
+                   $(SLICE_VIEWS)/corr_slice_notes.txt
+SLICE_VIEW_ENV  := SLICE_IN=$(SLICE_FINAL) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SDC=$(SLICE_SDC)
 
-$(SLICE_VIEWS)/corr_slice.lef: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl
-	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
-	SLICE_IN=$< SLICE_VIEW=lef SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SDC=$(SLICE_SDC) \
-	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/views_lef.log $(SLICE_FLOW)/views.tcl
+$(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice.v &: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl
+	@mkdir -p $(SLICE_VIEWS)/logs
+	$(SLICE_VIEW_ENV) SLICE_VIEW=lef \
+	$(SLICE_OPENROAD) -log $(SLICE_VIEWS)/logs/lef.log $(SLICE_FLOW)/views.tcl
 
-$(SLICE_VIEWS)/corr_slice.v: $(SLICE_VIEWS)/corr_slice.lef
+$(SLICE_VIEWS)/corr_slice_%.lib $(SLICE_VIEWS)/corr_slice_%.spef: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+	@mkdir -p $(SLICE_VIEWS)/logs
+	$(SLICE_VIEW_ENV) SLICE_VIEW=$* \
+	$(SLICE_OPENROAD) -log $(SLICE_VIEWS)/logs/$*.log $(SLICE_FLOW)/views.tcl
 
-$(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
-	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
-	SLICE_IN=$< SLICE_VIEW=$* SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SDC=$(SLICE_SDC) \
-	$(SLICE_OPENROAD) -log $(SLICE_DIR)/logs/views_$*.log $(SLICE_FLOW)/views.tcl
+# Each mode's constraints as sign-off reads them, resolved on the routed
+# slice with its parasitics (one extraction serves every corner)
+SLICE_MODE_SPEF := $(SLICE_VIEWS)/corr_slice_slow.spef
+
+$(SLICE_VIEWS)/corr_slice_%.sdc: $(SLICE_FINAL) $(SLICE_FLOW)/views.tcl $(SLICE_SDC) $(SLICE_MODE_SPEF)
+	@mkdir -p $(SLICE_VIEWS)/logs
+	$(SLICE_VIEW_ENV) SLICE_VIEW=$* SLICE_MODE_SPEF=$(SLICE_MODE_SPEF) \
+	$(SLICE_OPENROAD) -log $(SLICE_VIEWS)/logs/$*.log $(SLICE_FLOW)/views.tcl
+
+$(SLICE_VIEWS)/corr_slice.gds: $(SLICE_DIR)/6_final.gds
+	@mkdir -p $(SLICE_VIEWS)
+	cp $< $@
+
+$(SLICE_VIEWS)/corr_slice_notes.txt: $(filter-out %_notes.txt,$(SLICE_HANDOFF)) scripts/view_notes.py
+	$(PYTHON) scripts/view_notes.py \
+	  --design   corr_slice \
+	  --views    $(SLICE_VIEWS) \
+	  --database $(SLICE_FINAL) \
+	  --sdc      $(SLICE_SDC) \
+	  --corners  $(SLICE_CORNERS) \
+	  --modes    $(SLICE_MODES) \
+	  --output   tap_valid \
+	  --out      $@
 
 # ----------------------------------------------------------------------------
 # Reports and picture
@@ -189,7 +218,7 @@ slice-route: $(SLICE_FINAL) $(SLICE_DIR)/corr_slice_routed.png
 
 slice-gds: $(SLICE_DIR)/6_final.gds
 
-slice-views: $(SLICE_VIEW_SET)
+slice-views: $(SLICE_HANDOFF)
 
 # Every check of the routed slice; the verdict is the last line printed
 slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/1_synth.odb $(SLICE_VIEW_SET)
