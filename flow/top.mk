@@ -67,7 +67,7 @@ $(eval $(call top_stage,floorplan,    $(TOP_BUILD)/1_synth.v flow/top/bands.tcl 
 $(eval $(call top_stage,macros,       $(TOP_BUILD)/2_1_floorplan.odb flow/top/bands.tcl,          2_2_macros))
 $(eval $(call top_stage,pins,         $(TOP_BUILD)/2_2_macros.odb,                                2_3_pins))
 $(eval $(call top_stage,pdn,          $(TOP_BUILD)/2_3_pins.odb,                                  2_4_pdn))
-$(eval $(call top_stage,global_place, $(TOP_BUILD)/2_5_scan.odb $(TOP_TIMING),                    3_1_global_place))
+$(eval $(call top_stage,global_place, $(TOP_BUILD)/2_5_scan.odb flow/top/edges.tcl $(TOP_TIMING),  3_1_global_place))
 $(eval $(call top_stage,stitch,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_SLICE_NETLIST),     3_2_stitch))
 $(eval $(call top_stage,repair,       $(TOP_BUILD)/3_2_stitch.odb $(TOP_TIMING),                  3_3_repair))
 $(eval $(call top_stage,detail_place, $(TOP_BUILD)/3_3_repair.odb $(TOP_TIMING),                  3_4_detail_place))
@@ -79,12 +79,23 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_BUILD)/5_2_route.log flow/top/detail_route.tcl
 
-# Repair on the routed database's extracted parasitics, then every signal
-# net routed again from the guides (flow/top/eco.tcl says why)
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_TIMING)
-	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ \
+# The routed database's parasitics, extracted in a session of its own
+# (flow/top/extract.tcl says why)
+$(TOP_BUILD)/5_3_eco_before.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$< TOP_SPEF=$@ \
+	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_extract.log flow/top/extract.tcl
+
+# Repair on those parasitics, then the changed nets routed again
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl \
+                          flow/top/crossing.tcl flow/top/bands.tcl $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ TOP_SPEF=$(TOP_BUILD)/5_3_eco_before.spef \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
+
+# The repaired database's parasitics and timing, for the stage's record
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/top/extract.tcl $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$< TOP_SPEF=$@ \
+	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_eco_extract.log flow/top/extract.tcl
 
 $(eval $(call top_stage,final,        $(TOP_BUILD)/5_3_eco.odb,                                   6_final))
 
@@ -137,24 +148,52 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LYT) $(SLICE_DIR)/6_fin
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The abstract, netlist and each corner's model, parasitics and constraints,
-# one openroad session each
-TOP_VIEWS    := $(TOP_BUILD)/views
-TOP_VIEW_SET := $(TOP_VIEWS)/shannon_corr.lef $(TOP_VIEWS)/shannon_corr.v \
-                $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/shannon_corr_$(corner).lib)
-TOP_VIEW_ENV := TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=flow/shannon_corr.sdc TOP_SLICE_VIEWS=$(SLICE_VIEWS)
+# The abstract and netlist, each corner's model and parasitics and each
+# mode's constraints, one openroad session each, as for the slice
+TOP_VIEWS     := $(TOP_BUILD)/views
+TOP_VIEW_SET  := $(TOP_VIEWS)/shannon_corr.lef $(TOP_VIEWS)/shannon_corr.v $(TOP_VIEWS)/shannon_corr.gds \
+                 $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/shannon_corr_$(corner).lib) \
+                 $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/shannon_corr_$(corner).spef) \
+                 $(foreach mode,$(SLICE_MODES),$(TOP_VIEWS)/shannon_corr_$(mode).sdc) \
+                 $(TOP_VIEWS)/shannon_corr_notes.txt
+TOP_VIEW_ENV  := TOP_IN=$(TOP_BUILD)/6_final.odb TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=flow/shannon_corr.sdc \
+                 TOP_SLICE_VIEWS=$(SLICE_VIEWS)
 
-$(TOP_VIEWS)/shannon_corr.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
+$(TOP_VIEWS)/shannon_corr.lef $(TOP_VIEWS)/shannon_corr.v &: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
+	@mkdir -p $(TOP_VIEWS)/logs
+	$(TOP_VIEW_ENV) TOP_VIEW=lef \
+	  $(TOP_OPENROAD) $(TOP_VIEWS)/logs/lef.log flow/top/views.tcl
+
+$(TOP_VIEWS)/shannon_corr_%.lib $(TOP_VIEWS)/shannon_corr_%.spef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl \
+                                                                  flow/shannon_corr.sdc $(SLICE_VIEW_SET)
+	@mkdir -p $(TOP_VIEWS)/logs
+	$(TOP_VIEW_ENV) TOP_VIEW=$* \
+	  $(TOP_OPENROAD) $(TOP_VIEWS)/logs/$*.log flow/top/views.tcl
+
+TOP_MODE_SPEF := $(TOP_VIEWS)/shannon_corr_slow.spef
+
+$(TOP_VIEWS)/shannon_corr_%.sdc: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/shannon_corr.sdc \
+                                 $(TOP_MODE_SPEF) $(SLICE_VIEW_SET)
+	@mkdir -p $(TOP_VIEWS)/logs
+	$(TOP_VIEW_ENV) TOP_VIEW=$* TOP_MODE_SPEF=$(TOP_MODE_SPEF) \
+	  $(TOP_OPENROAD) $(TOP_VIEWS)/logs/$*.log flow/top/views.tcl
+
+$(TOP_VIEWS)/shannon_corr.gds: $(TOP_BUILD)/6_final.gds
 	@mkdir -p $(TOP_VIEWS)
-	$(TOP_VIEW_ENV) TOP_IN=$< TOP_VIEW=lef \
-	  $(TOP_OPENROAD) $(TOP_VIEWS)/lef.log flow/top/views.tcl
+	cp $< $@
 
-$(TOP_VIEWS)/shannon_corr.v: $(TOP_VIEWS)/shannon_corr.lef
-
-$(TOP_VIEWS)/shannon_corr_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/shannon_corr.sdc $(SLICE_VIEW_SET)
-	@mkdir -p $(TOP_VIEWS)
-	$(TOP_VIEW_ENV) TOP_IN=$< TOP_VIEW=$* \
-	  $(TOP_OPENROAD) $(TOP_VIEWS)/$*.log flow/top/views.tcl
+# The top's timing views rest on the slice's, so its notes come after them
+$(TOP_VIEWS)/shannon_corr_notes.txt: $(filter-out %_notes.txt,$(TOP_VIEW_SET)) $(SLICE_HANDOFF) scripts/view_notes.py
+	$(PYTHON) scripts/view_notes.py \
+	  --design   shannon_corr \
+	  --views    $(TOP_VIEWS) \
+	  --database $(TOP_BUILD)/6_final.odb \
+	  --sdc      flow/shannon_corr.sdc \
+	  --corners  $(SLICE_CORNERS) \
+	  --modes    $(SLICE_MODES) \
+	  --output   cost_valid \
+	  --slice    $(SLICE_VIEWS)/corr_slice_notes.txt \
+	  --out      $@
 
 # ----------------------------------------------------------------------------
 # Reports and picture
@@ -180,9 +219,9 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
 top-place: $(TOP_BUILD)/3_4_detail_place.odb
 top-cts: $(TOP_BUILD)/4_1_cts.odb
-top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/shannon_corr_routed.png
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
 top-gds: $(TOP_BUILD)/6_final.gds
-top-views: $(TOP_VIEW_SET) $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_VIEW_SET)
 top-report: $(TOP_BUILD)/3_place_report.txt
 
 top-clean:

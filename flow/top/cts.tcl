@@ -157,11 +157,14 @@ detailed_placement -max_displacement {500 300}
 
 # The gates and clkbuf_south form the macro tree. At the builder's own
 # 296 um cluster diameter one leaf net crossed the slice row and was
-# buffered after balancing, so clusters are held to 50 um.
+# buffered after balancing, so clusters are held to 50 um. The builder's
+# own choice of up to 30 sinks a leaf left two clock pins at 62.3 ps of
+# slew at TT against the 60 ps limit (run top-route-2), so a leaf takes 16.
 clock_tree_synthesis \
   -root_buf                      BUFx12f_ASAP7_75t_L \
   -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size          16 \
   -macro_clustering_max_diameter 50 \
   -repair_clock_nets
 

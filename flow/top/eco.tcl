@@ -20,13 +20,12 @@ if {![grt::have_routes]} {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, read at both corners
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
+# The routed database was extracted in a session of its own (extract.tcl).
+# extract_parasitics drops the detailed router's patches from the database
+# in memory, and an incremental reroute after it found 5,481 untouched nets
+# broken (checkConnectivity, then signal 11, run top-route-2).
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_before.spef
+  read_spef -corner $corner $::env(TOP_SPEF)
 }
 
 proc report_state {label} {
@@ -41,12 +40,32 @@ proc report_state {label} {
 report_state "before repair"
 
 # ----------------------------------------------------------------------------
-# Masters before repair
+# Cells and connections before repair
 # ----------------------------------------------------------------------------
 
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set masters {}
+set cells   {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set cells   [$inst getName] [cell_state $inst]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -63,7 +82,7 @@ global_route -start_incremental
 # parasitics are read again over its estimate for the nets left alone.
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_before.spef
+  read_spef -corner $corner $::env(TOP_SPEF)
 }
 report_state "extracted parasitics over the global route estimate"
 
@@ -104,25 +123,46 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Nets that the repair made across the slice row get the wide M7 rule
+source flow/top/bands.tcl
+source flow/top/crossing.tcl
+set widened [assign_crossing_rule [crossing_nets $block [expr {round($slice_y * $dbu)}] [expr {round($crossbar_y * $dbu)}]]]
+
 # ----------------------------------------------------------------------------
 # Rerouting
 # ----------------------------------------------------------------------------
 
-# Rerouting only the nets whose pins changed or moved broke 5,481 others
-# in the detailed router (checkConnectivity, then signal 11, run
-# top-route-2), so every signal wire is taken up and the router works from
-# the guides, which stay.
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved. Every other net keeps its detailed wires.
+proc net_changed {net} {
+  global cells connections
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne [cell_state $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set rerouted 0
+set kept     0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[net_changed $net] || [$net getName] in $widened} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  } else {
+    incr kept
   }
-  incr rerouted
 }
-puts "eco.tcl: $rerouted nets to route again"
+puts "eco.tcl: $rerouted nets to route again, $kept keep their wires"
 
 global_route -end_incremental -allow_congestion
 global_connect
@@ -139,15 +179,4 @@ check_antennas -report_file $build/5_3_eco_antennas.rpt
 # Result
 # ----------------------------------------------------------------------------
 
-# Written before extraction, which drops the detailed router's patches: a
-# database written after it lacked them, and sign-off read 29,177 M2 and
-# 1,571 M3 minimum-area misses and 56,796 V1 enclosure markers in its GDS
-# (run top-route-2)
 write_db $::env(TOP_OUT)
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_state "after repair"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/top/load.tcl
+source flow/top/edges.tcl
 
 # Timing-driven placement would buffer scan_en, which reaches every flop, as
 # one long chain. Repair builds its tree instead.

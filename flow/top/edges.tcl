@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# edges.tcl: crossing registers at the slice row's two edges
+# ----------------------------------------------------------------------------
+
+# Sourced by global_place.tcl on the scan-swapped netlist. Every net that
+# crosses the slice row runs from a register at one edge of the row to a
+# register at the other, with only the launching register's driver between
+# them. The pairs are placed here, the south register in the rows just below
+# the slices and the north one just above, bit over bit so that each wire
+# is a straight M7 run over the row, and both are fixed for the placer.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Crossing buses
+# ----------------------------------------------------------------------------
+
+# Synthesis names a register after the port that it drives, where it
+# drives one directly.
+#
+# South register pattern                  North register pattern
+set crossing_buses {
+  {u_write_launch.link_valid*}             {u_write_queue.north_link_valid*}
+  {u_write_launch.link_data*}              {u_write_queue.north_link_data*}
+  {u_write_launch.south_link_credit*}      {u_write_queue.link_credit*}
+  {u_write_launch.stored_rows*}            {u_write_queue.link_stored_rows*}
+  {u_reset.south_link_rst_n*}              {u_reset.north_rst_n*}
+}
+
+proc bit_index {name} {
+  if {[regexp {\[(\d+)\\?\]} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+proc find_registers {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend found [list [bit_index [$inst getName]] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set pairs {}
+foreach {south_pattern north_pattern} $crossing_buses {
+  set south [find_registers $block $south_pattern]
+  set north [find_registers $block $north_pattern]
+  if {[llength $south] == 0 || [llength $south] != [llength $north]} {
+    error "edges.tcl: $south_pattern has [llength $south] registers, $north_pattern [llength $north]"
+  }
+  foreach south_inst $south north_inst $north {
+    lappend pairs [list $south_inst $north_inst]
+  }
+  puts [format "edges.tcl: %-36s %4d pairs" $south_pattern [llength $south]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows at the edges
+# ----------------------------------------------------------------------------
+
+set row_bottom ""
+set row_top    ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "corr_slice"} {
+    set box [$inst getBBox]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+    set row_top    [expr {$row_top    eq "" ? [$box yMax] : max($row_top,    [$box yMax])}]
+  }
+}
+
+set south_rows {}
+set north_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $row_bottom} {
+    lappend south_rows [list [$box yMin] $row]
+  } elseif {[$box yMin] >= $row_top} {
+    lappend north_rows [list [$box yMin] $row]
+  }
+}
+set south_rows [lmap entry [lsort -integer -decreasing -index 0 $south_rows] {lindex $entry 1}]
+set north_rows [lmap entry [lsort -integer -increasing -index 0 $north_rows] {lindex $entry 1}]
+
+# ----------------------------------------------------------------------------
+# Slots
+# ----------------------------------------------------------------------------
+
+# A slot holds the widest register with a gap for a driver beside it, and
+# the pairs fill the slots row by row from west to east, leaving every
+# other row free for the drivers and the clock buffers.
+set widest 0
+foreach pair $pairs {
+  foreach inst $pair {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+}
+set site_width [[[lindex $south_rows 0] getSite] getWidth]
+set slot_width [expr {int(ceil(2.0 * $widest / $site_width)) * $site_width}]
+
+set core       [$block getCoreArea]
+set first_x    [expr {[$core xMin] + $slot_width}]
+set last_x     [expr {[$core xMax] - 2 * $slot_width}]
+set per_row    [expr {($last_x - $first_x) / $slot_width}]
+set rows_used  [expr {int(ceil(double([llength $pairs]) / $per_row))}]
+if {2 * $rows_used > [llength $south_rows] || 2 * $rows_used > [llength $north_rows]} {
+  error "edges.tcl: [llength $pairs] pairs need $rows_used rows on each side"
+}
+
+# Pairs are spread evenly over the width, not packed to the west
+set per_row [expr {int(ceil(double([llength $pairs]) / $rows_used))}]
+set step    [expr {int(($last_x - $first_x) / $per_row / $site_width) * $site_width}]
+
+set index 0
+foreach pair $pairs {
+  set row_index [expr {2 * ($index / $per_row)}]
+  set x         [expr {$first_x + ($index % $per_row) * $step}]
+  foreach inst $pair rows [list $south_rows $north_rows] {
+    set row [lindex $rows $row_index]
+    set y   [[$row getBBox] yMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  incr index
+}
+puts [format "edges.tcl: %d pairs in %d rows a side, %.3f um apart" \
+  [llength $pairs] $rows_used [expr {double($step) / $dbu}]]
