@@ -16,8 +16,12 @@ CORNERS = ["slow", "fast"]
 MODES = ["func", "shift", "shift_free"]
 PLACES = [(f"u_slice{index}", direction)
           for index in range(4)
-          for direction in ("into", "out", "inside")] + [("top", "own")]
+          for direction in ("into", "out", "inside")] + [("top", "own"), ("top", "ports")]
 CHECKS = ["setup", "hold"]
+SIGNOFF_MODES = {"func": "func", "shift": "shift", "shift_free": "shift"}
+
+# Agreement of the flat port reference with the top session's, in ps
+REFERENCE_TOLERANCE = 1.0
 
 
 def parse_arguments():
@@ -29,6 +33,10 @@ def parse_arguments():
     parser.add_argument("--slice-spef", required=True, help="path with {corner}")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--slice-config", required=True)
+    parser.add_argument("--top-odb", required=True)
+    parser.add_argument("--slice-liberty", required=True, help="path with {corner}")
+    parser.add_argument("--port-reference", choices=["top", "every"], default="top",
+                        help="registers whose mean clock arrival places the top's port budgets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
@@ -62,9 +70,9 @@ def read_budgets(config):
 # Sessions
 # ----------------------------------------------------------------------------
 
-def run_session(arguments, budgets, corner, mode):
+def run_session(arguments, budgets, corner, mode, view):
     out = Path(arguments.out)
-    name = f"{corner}_{mode}"
+    name = f"{corner}_{mode}" if view == "flat" else f"{corner}_{mode}_top"
     for suffix in (".rpt", ".result", ".endpoints"):
         (out / f"{name}{suffix}").unlink(missing_ok=True)
 
@@ -73,15 +81,26 @@ def run_session(arguments, budgets, corner, mode):
         "FLAT_CORNER": corner,
         "FLAT_MODE": mode,
         "FLAT_OUT": str(out),
-        "FLAT_TOP_NETLIST": arguments.top_netlist,
         "FLAT_TOP_SPEF": arguments.top_spef.format(corner=corner),
-        "FLAT_SLICE_NETLIST": arguments.slice_netlist,
-        "FLAT_SLICE_SPEF": arguments.slice_spef.format(corner=corner),
         "FLAT_SDC": arguments.sdc,
-        "FLAT_BUDGETS": " ".join(str(value) for value in budgets["func" if mode == "func" else "shift"]),
     })
-    command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads),
-               "-exit", "scripts/flat_timing.tcl"]
+    if view == "flat":
+        environment.update({
+            "FLAT_TOP_NETLIST": arguments.top_netlist,
+            "FLAT_SLICE_NETLIST": arguments.slice_netlist,
+            "FLAT_SLICE_SPEF": arguments.slice_spef.format(corner=corner),
+            "FLAT_BUDGETS": " ".join(str(value) for value in budgets["func" if mode == "func" else "shift"]),
+            "FLAT_PORT_REFERENCE": arguments.port_reference,
+        })
+        command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads),
+                   "-exit", "scripts/flat_timing.tcl"]
+    else:
+        environment.update({
+            "FLAT_TOP_ODB": arguments.top_odb,
+            "FLAT_SLICE_LIBERTY": arguments.slice_liberty.format(corner=corner),
+        })
+        command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads),
+                   "-exit", "scripts/flat_reference.tcl"]
 
     start = time.monotonic()
     with open(out / f"{name}.log", "w") as log:
@@ -89,6 +108,7 @@ def run_session(arguments, budgets, corner, mode):
         _, status, usage = os.wait4(process.pid, 0)
     return {
         "name": name,
+        "view": view,
         "corner": corner,
         "mode": mode,
         "status": os.waitstatus_to_exitcode(status),
@@ -99,7 +119,8 @@ def run_session(arguments, budgets, corner, mode):
 
 def read_result(out, session):
     """Slacks, splits, counts and failures that the Tcl session wrote."""
-    session.update({"slack": {}, "split": {}, "count": {}, "failures": [], "verdict": None})
+    session.update({"slack": {}, "split": {}, "count": {}, "reference": {}, "placement": {},
+                    "failures": [], "verdict": None})
     path = out / f"{session['name']}.result"
     if not path.exists():
         session["failures"].append(("error", f"session ended with status {session['status']} and no result"))
@@ -112,6 +133,10 @@ def read_result(out, session):
         elif kind == "split" and len(fields) == 9:
             session["split"][tuple(fields[1:4])] = [float(value) if value not in ("INF", "-INF") else value
                                                     for value in fields[4:9]]
+        elif kind == "reference" and len(fields) == 6:
+            session["reference"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]), int(fields[5]))
+        elif kind == "placement" and len(fields) == 3:
+            session["placement"][fields[1]] = fields[2]
         elif kind == "count" and len(fields) == 3:
             session["count"][fields[1]] = int(fields[2])
         elif kind == "failure" and len(fields) == 3:
@@ -163,6 +188,92 @@ def judge_shift(out, sessions):
 
 
 # ----------------------------------------------------------------------------
+# Port reference against the top session
+# ----------------------------------------------------------------------------
+
+def judge_references(sessions):
+    """Each flat session's reference register, its latency and the mean must match the
+    top session of the same corner and sign-off mode, where the slices are macros."""
+    by_name = {session["name"]: session for session in sessions}
+    for session in sessions:
+        if session["view"] != "flat" or session["verdict"] is None:
+            continue
+        top = by_name.get(f"{session['corner']}_{SIGNOFF_MODES[session['mode']]}_top")
+        session["agreement"] = {}
+        if top is None or top["verdict"] is None:
+            session["failures"].append(("reference", "no top session to compare the port reference with"))
+            continue
+        for clock in sorted(set(session["reference"]) | set(top["reference"])):
+            if clock not in session["reference"] or clock not in top["reference"]:
+                session["failures"].append(("reference", f"{clock} has a port reference in one session only"))
+                continue
+            _, flat_latency, flat_mean, flat_count = session["reference"][clock]
+            _, top_latency, top_mean, top_count = top["reference"][clock]
+            agrees = (abs(flat_latency - top_latency) <= REFERENCE_TOLERANCE
+                      and abs(flat_mean - top_mean) <= REFERENCE_TOLERANCE
+                      and flat_count == top_count)
+            session["agreement"][clock] = agrees
+            if not agrees:
+                session["failures"].append(("reference",
+                                            f"{clock} reference latency {flat_latency:.1f} ps and mean {flat_mean:.1f} ps "
+                                            f"over {flat_count} flops, the top session {top_latency:.1f} ps and "
+                                            f"{top_mean:.1f} ps over {top_count}"))
+
+
+def judge_placements(sessions):
+    """Every slice has timed paths into, out of and inside it, setup and hold."""
+    for session in sessions:
+        if session["view"] != "flat" or session["verdict"] is None:
+            continue
+        for index in range(4):
+            for direction in ("into", "out", "inside"):
+                for check in CHECKS:
+                    value = session["slack"].get((f"u_slice{index}", direction, check))
+                    if value in (None, "INF"):
+                        session["failures"].append(("untimed", f"u_slice{index} {direction} {check} has no timed path"))
+
+
+# ----------------------------------------------------------------------------
+# Supported partition budgets
+# ----------------------------------------------------------------------------
+
+# Budget, session, direction and check of each window
+WINDOWS = [
+    ("input max SS",  "slow_func", "into", "setup"),
+    ("output max SS", "slow_func", "out",  "setup"),
+    ("input min FF",  "fast_func", "into", "hold"),
+    ("output min FF", "fast_func", "out",  "hold"),
+    ("input min SS",  "slow_func", "into", "hold"),
+    ("output min SS", "slow_func", "out",  "hold"),
+]
+
+
+def budget_windows(sessions):
+    """Interval of each budget that the flat run supports, per slice: setup at SS
+    and hold at FF and SS in func, from the worst of every boundary load."""
+    by_name = {session["name"]: session for session in sessions}
+    windows = {}
+    for key, session_name, direction, check in WINDOWS:
+        session = by_name.get(session_name)
+        for index in range(4):
+            split = session["split"].get((f"u_slice{index}", direction, check)) if session else None
+            if split is None or any(isinstance(value, str) for value in split):
+                windows[(key, index)] = None
+                continue
+            _, _, top, part, capture = split
+            # Input setup: the top's latest arrival up to what the slice accepts.
+            # Output setup: the outside delay that the top needs up to what the
+            # slice leaves. Hold mirrors both.
+            windows[(key, index)] = {
+                ("into", "setup"): (top, part),
+                ("out", "setup"): (top, capture - part),
+                ("into", "hold"): (part, top),
+                ("out", "hold"): (capture - part, top),
+            }[(direction, check)]
+    return windows
+
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
@@ -172,11 +283,20 @@ def number(value):
     return f"{float(value):.1f}"
 
 
+def window_text(window):
+    if window is None:
+        return f"{'-':>8} {'-':>8}"
+    return f"{window[0]:>8.1f} {window[1]:>8.1f}"
+
+
 def write_summary(arguments, budgets, sessions, verdict, elapsed):
+    flat = [session for session in sessions if session["view"] == "flat"]
+    tops = {session["name"]: session for session in sessions if session["view"] == "top"}
     lines = ["Flat timing of shannon_corr and its four slices", ""]
     lines += [
         f"Top netlist       {arguments.top_netlist}",
         f"Top parasitics    {arguments.top_spef}",
+        f"Top database      {arguments.top_odb} (top sessions, slices as {arguments.slice_liberty})",
         f"Slice netlist     {arguments.slice_netlist}",
         f"Slice parasitics  {arguments.slice_spef}",
         f"Constraints       {arguments.sdc}",
@@ -187,11 +307,14 @@ def write_summary(arguments, budgets, sessions, verdict, elapsed):
     ]
     if arguments.top_spef == "none":
         lines += ["This is a development run without the top's parasitics. Its slacks are not valid.", ""]
+    if arguments.port_reference == "every":
+        lines += ["The top's ports count from the mean clock arrival over every flop of the flat netlist, the",
+                  "slices' included. Sign-off's top run does not, so this run fails its port reference check.", ""]
 
     lines += ["1 Sessions", ""]
     lines.append(f"{'Session':<17} {'Setup':>9} {'Hold':>9} {'Open':>7} {'Held':>7} {'Unclocked':>9} "
                  f"{'Time (s)':>9} {'Memory (GB)':>11}   Result")
-    for session in sessions:
+    for session in flat:
         worst = {}
         for check in CHECKS:
             values = [float(value) for (place, direction, kind), value in session["slack"].items()
@@ -202,58 +325,86 @@ def write_summary(arguments, budgets, sessions, verdict, elapsed):
                      f"{session['count'].get('unconstrained', '-'):>7} {session.get('covered', '-'):>7} "
                      f"{session['count'].get('unclocked', '-'):>9} {session['seconds']:>9.0f} "
                      f"{session['memory_gb']:>11.2f}   {result}")
+    for session in tops.values():
+        result = "PASS" if not session["failures"] else "FAIL"
+        lines.append(f"{session['name']:<17} {'-':>9} {'-':>9} {'-':>7} {'-':>7} {'-':>9} "
+                     f"{session['seconds']:>9.0f} {session['memory_gb']:>11.2f}   {result}")
     lines += ["", "Setup and Hold are the worst slacks in ps. Open counts unconstrained endpoints, and Held those of",
-              "them, with the register clock pins, that only the shift_free session times. Time is wall time, and",
+              "them, with the register clock pins, that only the shift_free session times. A top session reads the",
+              "top's database with the slices as macros and only places the port reference. Time is wall time, and",
               f"memory the session's peak resident size. The sessions ran {arguments.jobs} at a time with "
               f"{arguments.threads} thread each, {elapsed:.0f} s in all.", ""]
 
-    lines += ["2 Worst slack by place (ps)", ""]
-    lines.append(f"{'Place':<18}" + "".join(f" {session['name']:>17}" for session in sessions))
-    lines.append(f"{'':<18}" + "".join(f" {'setup':>8} {'hold':>8}" for _ in sessions))
+    lines += ["2 Port reference", "",
+              "The top's port budgets count from the register nearest the mean clock arrival over the top's own",
+              "flops. Each flat session is compared with the top session of its corner and sign-off mode, which",
+              "reads the routed top with the slices as macros, as sign-off's top run does. Latency is the reference",
+              f"register's rising clock latency in ps. Both figures must agree within {REFERENCE_TOLERANCE:.0f} ps "
+              "and the flop counts exactly.",
+              "In shift, a clock gate whose SE is held at 1 passes no edge in these sessions, so both count only",
+              "the ungated flops. Sign-off's own shift run is not compared here.", ""]
+    lines.append(f"{'Session':<17} {'Clock':<8} {'Latency':>8} {'Mean':>8} {'Flops':>6} {'Top':>8} {'Top':>8} "
+                 f"{'Top':>6}   {'Agree':<5}  Reference register (flat, then top)")
+    lines.append(f"{'':<17} {'':<8} {'':>8} {'':>8} {'':>6} {'latency':>8} {'mean':>8} {'flops':>6}")
+    for session in flat:
+        top = tops.get(f"{session['corner']}_{SIGNOFF_MODES[session['mode']]}_top", {"reference": {}})
+        for clock in sorted(set(session["reference"]) | set(top["reference"])):
+            flat_pin, flat_latency, flat_mean, flat_count = session["reference"].get(clock, ("-", None, None, "-"))
+            top_pin, top_latency, top_mean, top_count = top["reference"].get(clock, ("-", None, None, "-"))
+            agrees = session.get("agreement", {}).get(clock)
+            same = "same" if flat_pin == top_pin else top_pin
+            lines.append(f"{session['name']:<17} {clock:<8} {number(flat_latency):>8} {number(flat_mean):>8} "
+                         f"{flat_count:>6} {number(top_latency):>8} {number(top_mean):>8} {top_count:>6}   "
+                         f"{'yes' if agrees else 'no':<5}  {flat_pin}, {same}")
+    lines.append("")
+
+    lines += ["3 Worst slack by place (ps)", ""]
+    placements = {}
+    for session in tops.values():
+        placements.update(session["placement"])
+    lines.append("The slices are placed as follows in the top's database: " +
+                 ", ".join(f"u_slice{index} {placements.get(f'u_slice{index}', 'unknown')}" for index in range(4)) + ".")
+    lines.append("")
+    lines.append(f"{'Place':<18}" + "".join(f" {session['name']:>17}" for session in flat))
+    lines.append(f"{'':<18}" + "".join(f" {'setup':>8} {'hold':>8}" for _ in flat))
     for place, direction in PLACES:
         row = f"{place + ' ' + direction:<18}"
-        for session in sessions:
+        for session in flat:
             row += "".join(f" {number(session['slack'].get((place, direction, check))):>8}" for check in CHECKS)
         lines.append(row)
     lines.append("")
 
-    lines += ["3 Slice port budgets in func (ps)", "",
-              "Each part is the worst over every boundary load, counted from the slice's mean clock arrival. Top is the",
-              "outside delay seen (setup, at most the budget) or the earliest outside arrival (hold, at least the budget);",
-              "Slice is what the slice accepts (into) or delivers (out) at its edge against its allowance.", ""]
-    lines.append(f"{'Session':<10} {'Slice':<9} {'Dir':<5} {'Check':<6} {'Top':>8} {'Budget':>8} "
-                 f"{'Slice':>8} {'Allowed':>8}   Holds")
+    lines += ["4 Partition budgets supported (ps)", "",
+              "Each window holds the slice budgets that the flat run in func supports, counted from the slice's",
+              "mean clock arrival and taken over every boundary load. Maximum budgets are read at SS and minimum",
+              "budgets at FF and SS. A maximum window runs from the outside delay that the top presents (input) or",
+              "needs (output) to what the slice accepts (input) or leaves (output). A minimum window runs from what",
+              "the slice needs to the top's earliest outside arrival. One set holds in all four placements when it",
+              "lies in every window.", ""]
+    windows = budget_windows(sessions)
+    keys = [window[0] for window in WINDOWS]
+    lines.append(f"{'Slice':<9} {'Placement':<10}" + "".join(f" {key:>17}" for key in keys))
+    lines.append(f"{'':<9} {'':<10}" + "".join(f" {'from':>8} {'to':>8}" for _ in keys))
+    for index in range(4):
+        row = f"{'u_slice' + str(index):<9} {placements.get(f'u_slice{index}', 'unknown'):<10}"
+        row += "".join(" " + window_text(windows[(key, index)]) for key in keys)
+        lines.append(row)
+    common = {}
+    for key in keys:
+        parts = [windows[(key, index)] for index in range(4)]
+        common[key] = None if None in parts else (max(low for low, _ in parts), min(high for _, high in parts))
+    lines.append(f"{'all four':<20}" + "".join(" " + window_text(common[key]) for key in keys))
     input_max, output_max, input_min, output_min = budgets["func"]
-    for session in sessions:
-        if session["mode"] != "func":
-            continue
-        for index in range(4):
-            slice_name = f"u_slice{index}"
-            for direction in ("into", "out"):
-                for check in CHECKS:
-                    split = session["split"].get((slice_name, direction, check))
-                    if split is None:
-                        continue
-                    _, _, top, part, capture = split
-                    if "INF" in str(top) or "INF" in str(part):
-                        continue
-                    budget = {("into", "setup"): input_max, ("into", "hold"): input_min,
-                              ("out", "setup"): output_max, ("out", "hold"): output_min}[(direction, check)]
-                    allowed = budget if direction == "into" else capture - budget
-                    if direction == "into" and check == "setup":
-                        holds = top <= budget and part >= allowed
-                    elif direction == "into":
-                        holds = top >= budget and part <= allowed
-                    elif check == "setup":
-                        holds = top <= budget and part <= allowed
-                    else:
-                        holds = top >= budget and part >= allowed
-                    lines.append(f"{session['corner']:<10} {slice_name:<9} {direction:<5} {check:<6} {number(top):>8} "
-                                 f"{number(budget):>8} {number(part):>8} {number(allowed):>8}   "
-                                 f"{'yes' if holds else 'no'}")
+    present = dict(zip(keys, (input_max, output_max, input_min, output_min, input_min, output_min)))
+    row = f"{'present':<20}"
+    for key in keys:
+        window = common[key]
+        inside = window is not None and window[0] <= present[key] <= window[1]
+        row += f" {present[key]:>8.1f} {'inside' if inside else 'outside':>8}"
+    lines.append(row)
     lines.append("")
 
-    lines += ["4 Failures", ""]
+    lines += ["5 Failures", ""]
     any_failure = False
     for session in sessions:
         for _, text in session["failures"]:
@@ -291,6 +442,8 @@ def verdict_line(sessions, development):
         "names": "SPEF names missing from the netlist",
         "model": "instances without a timing model",
         "coverage": "paths outside the slice and top groups",
+        "untimed": "slice paths without a timed path",
+        "reference": "port reference unlike the top session's",
         "error": "session error",
     }
     for kind, names in kinds.items():
@@ -309,10 +462,13 @@ def main():
 
     development = arguments.top_spef == "none"
     inputs = [arguments.top_netlist, arguments.slice_netlist, arguments.sdc]
+    if not development:
+        inputs.append(arguments.top_odb)
     for corner in arguments.corners:
         inputs.append(arguments.slice_spef.format(corner=corner))
         if not development:
             inputs.append(arguments.top_spef.format(corner=corner))
+            inputs.append(arguments.slice_liberty.format(corner=corner))
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         print(f"flat-timing: FAIL (missing {', '.join(missing)})")
@@ -320,16 +476,24 @@ def main():
     if development:
         print("flat-timing: development run, the top has no parasitics and the run cannot pass")
 
+    # The top sessions need the top's parasitics, so a development run has none
+    jobs = [(corner, mode, "flat") for corner in arguments.corners for mode in arguments.modes]
+    if not development:
+        reference_modes = sorted({SIGNOFF_MODES[mode] for mode in arguments.modes})
+        jobs += [(corner, mode, "top") for corner in arguments.corners for mode in reference_modes]
+
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_session, arguments, budgets, corner, mode)
-                   for corner in arguments.corners for mode in arguments.modes]
+        futures = [pool.submit(run_session, arguments, budgets, corner, mode, view)
+                   for corner, mode, view in jobs]
         sessions = [future.result() for future in futures]
     elapsed = time.monotonic() - start
 
     for session in sessions:
         read_result(out, session)
     judge_shift(out, sessions)
+    judge_references(sessions)
+    judge_placements(sessions)
 
     verdict = verdict_line(sessions, development)
     write_summary(arguments, budgets, sessions, verdict, elapsed)

@@ -289,29 +289,97 @@ stage "parasitics read"
 # Constraints
 # ----------------------------------------------------------------------------
 
+# Sign-off's top run sees the slices and SRAMs as macros, and the SDC's
+# helper leaves macros out of the mean clock arrival that places the top's
+# port budgets. The flat netlist has no macros, so each definition of the
+# helper's register list is wrapped to drop the slices' and SRAMs' pins,
+# and the top's ports count from the same register as in sign-off.
+set port_reference $::env(FLAT_PORT_REFERENCE)
+if {$port_reference ni {top every}} {
+  error "flat_timing.tcl: unknown port reference $port_reference"
+}
+
+# SRAM masters
+set memories {}
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_memory]} {
+    lappend memories [$cell name]
+  }
+}
+
+# Top's own flops
+set top_latency_calls 0
+set top_latencies {
+  incr ::top_latency_calls
+  set found {}
+  dict for {clock pins} [every_latency [concat $skip $::memories]] {
+    dict for {pin corners} $pins {
+      if {[::level_of [sta::get_full_name $pin]] eq "top"} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+
+# Wrap after each source of the helper
+proc restrict_helper {command code result operation} {
+  global top_latencies
+  if {[info procs ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info body ::clock_arrival::latencies] eq $top_latencies} {
+    return
+  }
+  if {[info procs ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} $top_latencies
+}
+
 # The SDC places its port budgets against the built tree. Sign-off's modes
 # func and shift come from SIGNOFF_MODE, and shift_free is shift with the
 # test controls let go, so that gated registers get their clock edges.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) [dict get {func func shift shift shift_free shift} $session_mode]
+if {$port_reference eq "top"} {
+  trace add execution source leave restrict_helper
+}
 read_sdc $sdc
+if {$port_reference eq "top"} {
+  trace remove execution source leave restrict_helper
+  if {!$top_latency_calls} {
+    error "flat_timing.tcl: the SDC placed its port budgets without the top's register list"
+  }
+}
 set_propagated_clock [all_clocks]
+
+# Port reference of each clock: the register nearest the mean, its rising
+# latency, the mean and the registers counted, in ps
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  if {![regexp {^([^,]+),(.+)$} $key -> clock label]} {
+    error "flat_timing.tcl: unreadable reference key $key"
+  }
+  set pin [set ::clock_arrival::chosen($key)]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict size $means] != 1 || ![dict exists $rising $clock]} {
+    error "flat_timing.tcl: no single-corner arrival for $clock at $label"
+  }
+  set mean    [expr {[lindex [dict values $means] 0] * 1e12}]
+  set latency [expr {[lindex [dict values [dict get $rising $clock]] 0] * 1e12}]
+  lappend references [list $clock $label $latency $mean [dict size $pins]]
+}
+foreach clock {clk axi_clk} {
+  if {[lsearch -exact -index 0 $references $clock] < 0} {
+    error "flat_timing.tcl: the SDC gave $clock no reference register"
+  }
+}
 
 if {$session_mode eq "shift_free"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-}
-
-# The SDC's port budgets count from the flop nearest the mean clock arrival.
-# Here it chooses among every flop of the flat netlist, the slices' too,
-# where sign-off's top run sees the slices as macros.
-set references {}
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lappend references [string map {, " at "} $key]
-  }
-}
-if {![llength $references]} {
-  set references {none}
 }
 
 set expected [dict get {func 0 shift 1 shift_free X} $session_mode]
@@ -484,12 +552,30 @@ foreach entry $all_endpoints {
   lappend level_endpoints($level) $pin
 }
 
-set top_from $level_clocks(top)
+set input_pins {}
 foreach port [all_inputs -no_clocks] {
-  lappend top_from [sta::get_port_pin $port]
+  lappend input_pins [sta::get_port_pin $port]
+}
+set output_pins {}
+foreach port [all_outputs] {
+  lappend output_pins [sta::get_port_pin $port]
 }
 
-set inside(top) [worst_from_to $top_from $level_endpoints(top)]
+set inside(top) [worst_from_to [concat $level_clocks(top) $input_pins] $level_endpoints(top)]
+
+# Top's port paths, the part of the top's own paths that the port
+# reference places
+lassign [worst_from_to $input_pins $level_endpoints(top)] setup setup_path hold hold_path
+lassign [worst_from_to $level_clocks(top) $output_pins] out_setup out_setup_path out_hold out_hold_path
+if {$out_setup ne "INF" && ($setup eq "INF" || $out_setup < $setup)} {
+  set setup      $out_setup
+  set setup_path $out_setup_path
+}
+if {$out_hold ne "INF" && ($hold eq "INF" || $out_hold < $hold)} {
+  set hold      $out_hold
+  set hold_path $out_hold_path
+}
+set ports(top) [list $setup $setup_path $hold $hold_path]
 foreach slice $slices {
   set inside($slice) [worst_from_to $level_clocks($slice) $level_endpoints($slice)]
 }
@@ -805,7 +891,15 @@ puts $report "Slice parasitics $slice_spef (read once for each of [join $slices 
 puts $report "Constraints      $sdc (SIGNOFF_MODE=$::env(SIGNOFF_MODE)[expr {$session_mode eq "shift_free" ? ", scan_en and test_mode free" : ""}])"
 puts $report "Libraries        ASAP7 $process, LVT RVT SLVT; fakeram7_64x256 typical only, so paths through an SRAM are estimates"
 puts $report "Clocks           propagated"
-puts $report "Port reference   [join $references {, }] (chosen among every flop of the flat netlist, the slices' included)"
+if {$port_reference eq "top"} {
+  puts $report "Port reference   the top's own flops, without the slices' flops and the SRAMs, as in sign-off's top run"
+} else {
+  puts $report "Port reference   every flop of the flat netlist, the slices' included, unlike sign-off's top run"
+}
+foreach reference $references {
+  lassign $reference clock label latency mean count
+  puts $report [format "  %-8s %s, latency %s ps, mean %s ps over %d flops" $clock $label [ps $latency] [ps $mean] $count]
+}
 foreach note $notes {
   puts $report "Note             $note"
 }
@@ -826,6 +920,8 @@ foreach slice $slices {
 }
 lassign $inside(top) setup setup_path hold hold_path
 puts $report [format "%-9s %-7s %9s %9s   %s" top own [slack_text $setup] [slack_text $hold] $setup_path]
+lassign $ports(top) setup setup_path hold hold_path
+puts $report [format "%-9s %-7s %9s %9s   %s" top ports [slack_text $setup] [slack_text $hold] $setup_path]
 puts $report [format "%-9s %-7s %9s %9s" design all [slack_text $design_worst(max)] [slack_text $design_worst(min)]]
 puts $report ""
 
@@ -937,6 +1033,13 @@ foreach slice $slices {
 lassign $inside(top) setup setup_path hold hold_path
 puts $result [join [list slack top own setup $setup] \t]
 puts $result [join [list slack top own hold $hold] \t]
+lassign $ports(top) setup setup_path hold hold_path
+puts $result [join [list slack top ports setup $setup] \t]
+puts $result [join [list slack top ports hold $hold] \t]
+foreach reference $references {
+  lassign $reference clock label latency mean count
+  puts $result [join [list reference $clock $label [format %.3f $latency] [format %.3f $mean] $count] \t]
+}
 puts $result [join [list count unconstrained [llength $open_endpoints]] \t]
 puts $result [join [list count constant [llength $endpoints(constant)]] \t]
 puts $result [join [list count unclocked [llength $unclocked]] \t]
