@@ -240,7 +240,9 @@ Reset           Held idle                                               First ac
 
 Take the edge at which ``rst_n`` is first sampled low as k, and the edge at
 which it is first sampled high again as m. The last stream transfer can
-happen at edge k + 3, and the core logic is in reset from edge k + 4. The AXI
+happen at edge k + 2, while the stream skid registers still run. They are
+reset from edge k + 3, when ``tgt_ready`` and ``ref_ready`` are already low,
+and the core logic is in reset from edge k + 4. The AXI
 slave takes no handshake after the first ``axi_clk`` edge later than k, and a
 write accepted before then acts in the core by edge k + 3. The first stream
 transfer after release can happen at edge m + 4. AWREADY, WREADY and ARREADY

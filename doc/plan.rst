@@ -309,8 +309,10 @@ one cycle later than the queue holds it. The count only grows, and the
 scheduler starts a row only once the count has reached the rows it needs, so
 an older count can delay a row start by a cycle but never lets a row start
 before its target rows are stored. F reaches the launch in the south band
-from the scheduler's own register. The launch's room flag is computed from
-F one cycle before the beat is launched, and the beat enters the queue two
+from the scheduler's own register. The launch's room flag is registered one
+cycle before the beat is launched, from that cycle's F and for the row of
+the beat that the next edge would launch, which is one row later when the
+last beat of a row is launched in that cycle. The beat enters the queue two
 cycles after its launch. F only grows as well, so a beat that passes the
 check would also pass it on entering the queue, and the check is never less
 strict than the rule of section 2.3.
@@ -396,8 +398,9 @@ configuration values themselves are read by the core in the cycle that it
 acts on COMMIT. They are stable then, because a later AXI write to them
 cannot complete within one ``axi_clk`` cycle.
 
-While either registered reset is asserted, the core's copy of each toggle
-loads the AXI side's value instead of clearing. A reset of one domain
+While the core logic's reset (the south copy of section 4.3) or the AXI
+domain's registered reset is asserted, the core's copy of each toggle loads
+the AXI side's value instead of clearing. A reset of one domain
 therefore never replays or drops a command.
 
 4.3 Resets
@@ -426,7 +429,10 @@ south edge of the slice row and landed in a register at its north edge
 hold is taken from the delay flops in the south band, the last of which
 holds the north copy's value in every cycle, so it needs no path across the
 row. The stream skid registers take the reset from the second delay flop,
-one cycle ahead of the core logic (interface document, section 5).
+one cycle ahead of the core logic (interface document, section 5). Their
+ready flops are also held low from the first delay flop, one cycle earlier
+again, so that a ready is low in the first cycle of the skid's reset and no
+beat completes its handshake on the edge that resets the skid.
 
 The effect of each reset alone is given below.
 
@@ -443,8 +449,12 @@ Reset           Clears                                                      Keep
 The ports held idle during each reset are listed in the interface document.
 The minimum assertion of ``rst_n`` is 4 ``clk`` cycles, so that the AXI
 domain sees the level at least once. The core logic is then in reset for at
-least 4 cycles, more than the two cycles that clear the registers of the
-slice-row crossings, which have no reset of their own. The minimum
+least 4 cycles, more than the three edges that clear the registers of the
+slice-row crossings, which have no reset of their own. The forward path
+needs two, and the credit path three, since the queue's credit register can
+still load a credit from the entries of before the reset at the core
+logic's first reset edge, and that credit reaches the launch's count two
+edges later. The minimum
 assertion of ``axi_rst_n`` is 2 ``axi_clk`` cycles. The upstream blocks
 restart both streams at a frame boundary after ``rst_n``.
 
@@ -537,34 +547,42 @@ starting port budget is 550 ps of outside delay on inputs and 650 ps on
 outputs, and one set of budgets holds in all four placements.
 
 Flat timing of the routed top with its four routed slices (run
-top-route-2, each copy with its own parasitics, SS and FF, in ``func`` and
-``shift``) restates these budgets as follows.
+top-route-2, each copy with its own parasitics, SS and FF, in ``func``,
+``shift`` and ``shift`` with the test ports free) times all four placements,
+``u_slice0`` and ``u_slice2`` in R0 and ``u_slice1`` and ``u_slice3`` in MY.
+The top's ports count from the same register as in sign-off's top run, the
+top's own flop nearest the mean clock arrival of the top's own flops. The
+budgets that flat timing supports are listed below, counted from the slice's
+mean clock arrival and taken over every boundary pin in ``func``. The top
+side is what the top presents, and the slice side what the slices accept.
 
-- Inputs, setup: the top presents at most 509 ps of outside delay at SS
-  (u_slice0), and the slices accept 640 ps or more. The 550 ps budget is
-  confirmed.
-- Outputs, setup: the top presents up to 751 ps of outside delay at SS
-  (u_slice3; u_slice2 729 ps, u_slice0 and u_slice1 at most 644 ps), over
-  the 650 ps budget; the slices deliver within 253 ps of the 320 ps
-  allowed, and setup out of every slice is met by 50 ps or more, since
-  the top's capture clocks arrive after the slice's mean clock. The output
-  budget is restated in two parts: 700 ps of outside delay in the slice's
-  own constraints (270 ps allowed at its pins, of which the routed slice
-  uses 253 ps), and 760 ps for the top's side. The slice's constraints
-  still hold 650 ps; the change to 700 ps waits for its next rebuild.
-- Hold at the boundary: the top's earliest arrivals fall below the 0 ps
-  minimum budget (to -30 ps at slice inputs and -70 ps at slice outputs,
-  both counted from the slice's mean clock arrival), and the slices'
-  margins absorb them in every placement but one: into ``u_slice1`` hold
-  misses by 6.1 ps at FF (5.5 ps in ``shift``). Minimum budgets are
-  restated as -30 ps at inputs and -70 ps at outputs, with the top's hold
-  repair to keep 10 ps over them at every slice pin.
+===========  ======  ==================  ==================  ===================  ===========
+Budget       Corner  Top side (ps)       Slice side (ps)     Supported (ps)       Present
+===========  ======  ==================  ==================  ===================  ===========
+input max    SS      508.8 (u_slice0)    640.4               508.8 to 640.4       550, holds
+output max   SS      764.2 (u_slice3)    717.2 (u_slice0)    none                 650, misses
+input min    FF      -30.4 (u_slice1)    -8.2                none                 0, misses
+output min   FF      -28.5 (u_slice2)    -54.1               -54.1 to -28.5       0, misses
+input min    SS      -10.0               -58.5               -58.5 to -10.0       0, misses
+output min   SS      -69.8 (u_slice2)    -118.5              -118.5 to -69.8      0, misses
+===========  ======  ==================  ==================  ===================  ===========
 
-The remaining flat misses are the top's own: setup -29.2 ps at SS from
-``tgt_data[215]`` into ``u_target_skid.out_data[215]``, a path that crosses
-the slice row (the flat script times ports against a register's clock
-arrival, sign-off against the clock's source), and hold -5.3 ps at FF with
-the test ports free.
+The 550 ps input budget is confirmed in every placement. The output
+budget's top side was set in that run by each slice's last scan flop
+driving the top's scan chain into ``scan_out``, with that port's 500 ps
+budget (per slice 615.3, 656.5, 741.4 and 764.2 ps). Setup out of every
+slice is met by 37.4 ps or more, and the slice side holds 700 ps (the
+routed slice uses at most 252.8 ps). The output budget is therefore
+restated as 700 ps in the slice's constraints. No single minimum input
+budget holds at FF: the top delivers slice inputs as early as -30.4 ps
+while ``u_slice1`` accepts nothing earlier than -8.2 ps, which is the 6.1 ps
+hold miss into ``u_slice1``. The minimum budgets for the slice's next
+rebuild are therefore -35 ps at inputs, so that the slice itself holds
+what the top delivers, and -40 ps at outputs, inside the supported range at
+both corners. The slice's constraints still hold 650 ps and minimum budgets
+of 0, until that rebuild. The top's remaining flat miss in that run is
+setup -19.5 ps at SS on the write queue's stored count, the same path and
+figure as sign-off's.
 
 Inside the slice, a two-entry command queue feeds the tap sequencer, which
 turns each command into 25 read requests. The reference SRAM is read once per
@@ -691,18 +709,35 @@ skid registers stay beside their stream pins at the south edge, and the
 write launch between them and the row's edge.
 
 A crossing wire is about 152 um long, the 148 um row and the two edge rows.
-On M7 at its minimum width of 0.032 um it has about 1.9 kOhm and 22 fF,
-which a flop's own output drives to well over half of the 320 ps slew
-limit at SS. Crossing nets therefore take a wide rule on M7, 0.16 um with
-0.072 um spacing, the next width the layer allows, which cuts the wire's
-resistance to about 0.4 kOhm and adds about a third to its capacitance. The
-global route stage assigns the rule to every signal net with pins on both
-sides of the row and the ECO stage to any that repair adds. The slew budget
-of a crossing net is 80% of the limit at global route (256 ps at SS), which
-leaves the rest to detailed routing and extraction. The stage reports the
-crossing nets and their worst far-end slew. Besides the 275 pairs, the
-crossing nets are ``scan_en`` and ``test_mode`` and eight scan links, whose
-shift-mode timing is at 10 ns.
+On M7 at its minimum width of 0.032 um it has about 1.9 kOhm and 22 fF. Its
+far-end slew at SS depends mainly on its driver, as the figures below show
+for a wire cut into 40 RC segments and ending on an SDFHx1 D pin, with
+RVT drivers. The wide rule is M7 at 0.16 um with 0.072 um spacing, the next
+width the layer allows, with a fifth of the resistance and a third more
+capacitance.
+
+==========  ===========================  ===========================
+Driver      Minimum width, slew (ps)     Wide rule, slew (ps)
+==========  ===========================  ===========================
+SDFHx1      363                          444
+SDFHx2      214                          240
+SDFHx4      132                          131
+BUFx4f      120                          121
+BUFx12f     70                           53
+==========  ===========================  ===========================
+
+A flop's own output is weaker than the wire, so the wide rule adds more
+capacitance than it takes off resistance, and only a BUFx12f gains from it.
+Crossing nets therefore keep the minimum width, and the crossing registers
+are SDFHx4 cells of their own threshold voltage. The slew budget of a
+crossing net is 80% of the 320 ps limit at global route (256 ps at SS),
+which leaves the rest to detailed routing and extraction. After its repair,
+the global route stage gives the driver of any crossing net over the budget
+the strongest cell of its kind (SDFHx4 or BUFx12f) and reports every
+crossing net's worst far-end slew. Besides the 275 pairs, the crossing nets
+are ``scan_en``, ``test_mode`` and eight scan links, whose slew is held to
+the same budget, and the clock tree's trunk, which the tree stage builds
+with BUFx12f and BUFx8 cells.
 
 7 Size
 ======

@@ -199,15 +199,16 @@ module corr_collector (
   corr_skid #(
     .WIDTH (261)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (port_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (group_ready),
-    .in_ready  (push_ready),
-    .in_data   ({frees, frame_end, row_end, group_end, pixel_end, beat_data}),
-    .out_valid (cost_valid),
-    .out_ready (cost_ready),
-    .out_data  ({port_flags, cost_data})
+    .clk          (clk),
+    .rst_n        (port_rst_n),
+    .ready_enable (1'b1),
+    .scan_en      (scan_en),
+    .in_valid     (group_ready),
+    .in_ready     (push_ready),
+    .in_data      ({frees, frame_end, row_end, group_end, pixel_end, beat_data}),
+    .out_valid    (cost_valid),
+    .out_ready    (cost_ready),
+    .out_data     ({port_flags, cost_data})
   );
 
   // --------------------------------------------------------------------------

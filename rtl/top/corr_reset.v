@@ -10,6 +10,7 @@ module corr_reset (
   output wire core_rst_n,
   output wire north_rst_n,
   output wire port_rst_n,
+  output wire port_ready_n,
   output wire core_hold_n,
   output reg  axi_reset_n
 );
@@ -48,6 +49,7 @@ module corr_reset (
   // cycle before the core logic is reset and already high in its first
   // cycle out of reset.
   assign port_rst_n  = stage_n[1];
+  assign port_ready_n = stage_n[0];
   assign core_rst_n  = stage_n[2];
   assign north_rst_n = north_link_rst_n;
 

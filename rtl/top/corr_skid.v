@@ -7,6 +7,7 @@ module corr_skid #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             ready_enable,
   input  wire             scan_en,
 
   input  wire             in_valid,
@@ -24,14 +25,16 @@ module corr_skid #(
   wire in_fire  = in_valid & in_ready;
   wire out_load = ~out_valid | out_ready;
 
-  // Control
+  // Control. ready_enable falls one cycle before rst_n, so that in_ready is
+  // already low in the first cycle of the reset and no transfer completes
+  // on the edge that resets the register behind it.
   always @(posedge clk) begin
     if (!rst_n) begin
       in_ready   <= 1'b0;
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      in_ready   <= out_load | ~(skid_valid | in_fire);
+      in_ready   <= ready_enable & (out_load | ~(skid_valid | in_fire));
       out_valid  <= ~out_load | skid_valid | in_fire;
       skid_valid <= ~out_load & (skid_valid | in_fire);
     end

@@ -52,19 +52,21 @@ module shannon_corr (
   wire core_rst_n;
   wire north_rst_n;
   wire port_rst_n;
+  wire port_ready_n;
   wire core_hold_n;
   wire axi_reset_n;
 
   corr_reset u_reset (
-    .clk         (clk),
-    .axi_clk     (axi_clk),
-    .rst_n       (rst_n),
-    .axi_rst_n   (axi_rst_n),
-    .core_rst_n  (core_rst_n),
-    .north_rst_n (north_rst_n),
-    .port_rst_n  (port_rst_n),
-    .core_hold_n (core_hold_n),
-    .axi_reset_n (axi_reset_n)
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .rst_n        (rst_n),
+    .axi_rst_n    (axi_rst_n),
+    .core_rst_n   (core_rst_n),
+    .north_rst_n  (north_rst_n),
+    .port_rst_n   (port_rst_n),
+    .port_ready_n (port_ready_n),
+    .core_hold_n  (core_hold_n),
+    .axi_reset_n  (axi_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -172,15 +174,16 @@ module shannon_corr (
   corr_skid #(
     .WIDTH (256)
   ) u_target_skid (
-    .clk       (clk),
-    .rst_n     (port_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (tgt_valid),
-    .in_ready  (tgt_ready),
-    .in_data   (tgt_data),
-    .out_valid (target_valid),
-    .out_ready (target_ready),
-    .out_data  (target_data)
+    .clk          (clk),
+    .rst_n        (port_rst_n),
+    .ready_enable (port_ready_n),
+    .scan_en      (scan_en),
+    .in_valid     (tgt_valid),
+    .in_ready     (tgt_ready),
+    .in_data      (tgt_data),
+    .out_valid    (target_valid),
+    .out_ready    (target_ready),
+    .out_data     (target_data)
   );
 
   corr_write_launch u_write_launch (
@@ -229,15 +232,16 @@ module shannon_corr (
   corr_skid #(
     .WIDTH (256)
   ) u_reference_skid (
-    .clk       (clk),
-    .rst_n     (port_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (ref_valid),
-    .in_ready  (ref_ready),
-    .in_data   (ref_data),
-    .out_valid (reference_valid),
-    .out_ready (reference_ready),
-    .out_data  (reference_data)
+    .clk          (clk),
+    .rst_n        (port_rst_n),
+    .ready_enable (port_ready_n),
+    .scan_en      (scan_en),
+    .in_valid     (ref_valid),
+    .in_ready     (ref_ready),
+    .in_data      (ref_data),
+    .out_valid    (reference_valid),
+    .out_ready    (reference_ready),
+    .out_data     (reference_data)
   );
 
   corr_ref_dist u_ref_dist (
