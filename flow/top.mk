@@ -86,8 +86,7 @@ $(TOP_BUILD)/5_3_eco_before.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tc
 	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_extract.log flow/top/extract.tcl
 
 # Repair on those parasitics, then the changed nets routed again
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl \
-                          flow/top/crossing.tcl flow/top/bands.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ TOP_SPEF=$(TOP_BUILD)/5_3_eco_before.spef \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
@@ -109,7 +108,7 @@ $(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb flow/slice/scan.tcl
 
 # The stage takes its pictures in the same session, where the router's
 # congestion map lives, so it runs with the GUI drawing off screen.
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/top/global_route.tcl flow/top/bands.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/top/global_route.tcl flow/top/bands.tcl flow/top/crossing.tcl $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -exit -gui -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/5_1_grt.log flow/top/global_route.tcl

@@ -123,11 +123,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets that the repair made across the slice row get the wide M7 rule
-source flow/top/bands.tcl
-source flow/top/crossing.tcl
-set widened [assign_crossing_rule [crossing_nets $block [expr {round($slice_y * $dbu)}] [expr {round($crossbar_y * $dbu)}]]]
-
 # ----------------------------------------------------------------------------
 # Rerouting
 # ----------------------------------------------------------------------------
@@ -155,7 +150,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[net_changed $net] || [$net getName] in $widened} {
+  if {[net_changed $net]} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   } else {

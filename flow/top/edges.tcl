@@ -4,10 +4,10 @@
 
 # Sourced by global_place.tcl on the scan-swapped netlist. Every net that
 # crosses the slice row runs from a register at one edge of the row to a
-# register at the other, with only the launching register's driver between
-# them. The pairs are placed here, the south register in the rows just below
-# the slices and the north one just above, bit over bit so that each wire
-# is a straight M7 run over the row, and both are fixed for the placer.
+# register at the other. The pairs are sized and placed here, the south
+# register in the rows just below the slices and the north one just above,
+# bit over bit so that each wire is a straight M7 run over the row, and
+# both are fixed for the placer.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -58,6 +58,19 @@ foreach {south_pattern north_pattern} $crossing_buses {
   puts [format "edges.tcl: %-36s %4d pairs" $south_pattern [llength $south]]
 }
 
+# Each register drives 152 um of M7 with no repeater. An SDFHx1 reaches
+# 363 ps of slew at SS at the far end against the 320 ps limit, an SDFHx4
+# 132 ps, so every one takes the x4 cell of its own threshold voltage.
+foreach pair $pairs {
+  foreach inst $pair {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^SDFHx\d(_ASAP7_75t_\w+)$} $name -> flavour]} {
+      error "edges.tcl: crossing register [$inst getName] is a $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster SDFHx4$flavour]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Rows at the edges
 # ----------------------------------------------------------------------------
@@ -72,18 +85,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-set south_rows {}
-set north_rows {}
+# Rows within the slices' halo are cut into short pieces, so a row level
+# counts only where its rows span the core's full width
+set core          [$block getCoreArea]
+set core_width    [expr {[$core xMax] - [$core xMin]}]
+set south_levels  {}
+set north_levels  {}
+set level_lengths {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  dict incr level_lengths [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[dict get $level_lengths [$box yMin]] < $core_width} {
+    continue
+  }
   if {[$box yMax] <= $row_bottom} {
-    lappend south_rows [list [$box yMin] $row]
+    dict set south_levels [$box yMin] [$row getOrient]
   } elseif {[$box yMin] >= $row_top} {
-    lappend north_rows [list [$box yMin] $row]
+    dict set north_levels [$box yMin] [$row getOrient]
   }
 }
-set south_rows [lmap entry [lsort -integer -decreasing -index 0 $south_rows] {lindex $entry 1}]
-set north_rows [lmap entry [lsort -integer -increasing -index 0 $north_rows] {lindex $entry 1}]
+set south_rows {}
+foreach y [lsort -integer -decreasing [dict keys $south_levels]] {
+  lappend south_rows [list $y [dict get $south_levels $y]]
+}
+set north_rows {}
+foreach y [lsort -integer -increasing [dict keys $north_levels]] {
+  lappend north_rows [list $y [dict get $north_levels $y]]
+}
 
 # ----------------------------------------------------------------------------
 # Slots
@@ -98,10 +129,9 @@ foreach pair $pairs {
     set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
   }
 }
-set site_width [[[lindex $south_rows 0] getSite] getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set slot_width [expr {int(ceil(2.0 * $widest / $site_width)) * $site_width}]
 
-set core       [$block getCoreArea]
 set first_x    [expr {[$core xMin] + $slot_width}]
 set last_x     [expr {[$core xMax] - 2 * $slot_width}]
 set per_row    [expr {($last_x - $first_x) / $slot_width}]
@@ -114,16 +144,55 @@ if {2 * $rows_used > [llength $south_rows] || 2 * $rows_used > [llength $north_r
 set per_row [expr {int(ceil(double([llength $pairs]) / $rows_used))}]
 set step    [expr {int(($last_x - $first_x) / $per_row / $site_width) * $site_width}]
 
+# Tap and end cells already stand in the rows, so a register that would
+# overlap one moves east to the next free site
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_x {taken y x width site_width} {
+  if {![dict exists $taken $y]} {
+    return $x
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [dict get $taken $y] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$x + int(ceil(double($high - $x) / $site_width)) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 set index 0
 foreach pair $pairs {
   set row_index [expr {2 * ($index / $per_row)}]
   set x         [expr {$first_x + ($index % $per_row) * $step}]
   foreach inst $pair rows [list $south_rows $north_rows] {
-    set row [lindex $rows $row_index]
-    set y   [[$row getBBox] yMin]
-    $inst setOrient [$row getOrient]
+    lassign [lindex $rows $row_index] y orient
+    set width [[$inst getMaster] getWidth]
+    set x     [free_x $taken $y $x $width $site_width]
+  }
+  foreach inst $pair rows [list $south_rows $north_rows] {
+    lassign [lindex $rows $row_index] y orient
+    set width [[$inst getMaster] getWidth]
+    set x     [free_x $taken $y $x $width $site_width]
+  }
+  foreach inst $pair rows [list $south_rows $north_rows] {
+    lassign [lindex $rows $row_index] y orient
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
   }
   incr index
 }

@@ -40,15 +40,12 @@ set route_command [list global_route \
 
 # Nets with pins on both sides of the slice row cross it on M7, the only
 # vertical layer over the slices, with about 150 um of wire and no room for
-# a repeater. They get a wide M7 rule (crossing.tcl).
+# a repeater (crossing.tcl)
 source flow/top/crossing.tcl
 
 set row_low  [expr {round($slice_y * $dbu)}]
 set row_high [expr {round($crossbar_y * $dbu)}]
-set crossing [crossing_nets $block $row_low $row_high]
-
-assign_crossing_rule $crossing
-puts $report [format "crossing nets %d, on the wide M7 rule" [llength $crossing]]
+puts $report [format "crossing nets %d" [llength [crossing_nets $block $row_low $row_high]]]
 
 pin_access
 tee -file $build/5_1_grt_tool.txt -variable route_log $route_command
@@ -307,9 +304,14 @@ if {$total_overflow > 0} {
 # and had not ended after 40 minutes in the first run.
 estimate_parasitics -global_routing
 repair_design
+
+# Crossing nets are held to 80% of the slew limit at this stage, which
+# leaves the rest to detailed routing and extraction
+set slew_budget [expr {0.8 * [sta::max_slew_check_limit]}]
+strengthen_drivers [crossing_nets $block $row_low $row_high] $slew_budget
+
 global_route -start_incremental
 detailed_placement -max_displacement {500 300}
-assign_crossing_rule [crossing_nets $block $row_low $row_high]
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_repair_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -318,31 +320,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-# Far-end slew of every crossing net against 80% of the slew limit, the
-# margin that detailed routing and extraction must leave
-set slew_limit [sta::max_slew_check_limit]
-set over       0
-set worst      0.0
-set worst_pin  ""
-foreach net [crossing_nets $block $row_low $row_high] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst     $slew
-      set worst_pin [get_full_name $pin]
-    }
-    if {$slew > 0.8 * $slew_limit} {
-      incr over
-    }
+# Far-end slew of every crossing net against the budget
+set over      0
+set worst     0.0
+set worst_pin ""
+set crossing  [crossing_nets $block $row_low $row_high]
+foreach net $crossing {
+  lassign [load_slew $net] slew pin
+  if {$slew > $slew_budget} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst     $slew
+    set worst_pin $pin
   }
 }
 set report [open $build/5_1_grt_report.txt a]
-puts $report [format "crossing nets: %d load pins over 80%% of the %.0f ps slew limit, worst %.1f ps at %s" \
-  $over $slew_limit $worst $worst_pin]
+puts $report [format "crossing nets %d: %d over the %.0f ps budget, worst %.1f ps at %s" \
+  [llength $crossing] $over $slew_budget $worst $worst_pin]
 close $report
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/top/load.tcl
+
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

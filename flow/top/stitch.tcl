@@ -292,6 +292,35 @@ proc same_net {first second} {
   return [expr {$first ne "NULL" && $first eq $second}]
 }
 
+# Timing-driven placement may have buffered a long scan net, so a slice pin
+# is traced back through buffers to its source net, or on to its port
+proc source_side {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc load_side {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
 for {set slice 0} {$slice < 4} {incr slice} {
   set chain    [expr {8 + $slice}]
   set inst     [$block findInst u_slice$slice]
@@ -300,9 +329,9 @@ for {set slice 0} {$slice < 4} {incr slice} {
   if {$inst eq "NULL"} {
     error "stitch.tcl: no instance u_slice$slice"
   }
-  if {[same_net $scan_in [[$inst findITerm "scan_in\[0\]"] getNet]] &&
-      [same_net [[$inst findITerm "scan_out\[0\]"] getNet] [[$inst findITerm "scan_in\[1\]"] getNet]] &&
-      [same_net [[$inst findITerm "scan_out\[1\]"] getNet] $scan_out]} {
+  if {[same_net $scan_in [source_side [[$inst findITerm "scan_in\[0\]"] getNet]]] &&
+      [same_net [[$inst findITerm "scan_out\[0\]"] getNet] [source_side [[$inst findITerm "scan_in\[1\]"] getNet]]] &&
+      [same_net [load_side [[$inst findITerm "scan_out\[1\]"] getNet]] $scan_out]} {
     puts "stitch.tcl: chain $chain holds $slice_flops flops on clk (u_slice$slice chains 0 and 1)"
   } else {
     puts "stitch.tcl: WARNING chain $chain does not run through u_slice$slice in the netlist"
