@@ -159,6 +159,43 @@ ports has been found that reaches it, since a beat waits only while its bank
 is requested and at most two banks stay requested through a group
 (specification, section 2.2). Ten or twelve credits were not probed.
 
+A second probe tried the two checks that this weakness and finding C7 of
+the design review call for, in an instrumented copy of the testbench built
+outside the repository. At every beat that the write queue lands, the copy
+requires a free entry, and n < F + 16 with n the queue's own row count and
+F the scheduler's freed rows in that cycle. The checks were not added to
+the testbench, because they name signals inside the design. The sign-off's
+design check rejects that with the line below, and the synthesized netlist
+of the gate-level runs has no ``u_write_queue`` to probe::
+
+    fail bench/inside: 5 places where the bench reaches inside the design:
+      tb/shannon_corr_tb.sv:682 dut.u_write_queue, ... tb/shannon_corr_tb.sv:691 dut.freed_rows
+
+On the unchanged RTL the instrumented copy passed all 12 runs and found at
+most 6 of the 8 entries valid at a landing. Its outcomes on changed copies
+of the RTL, next to those of the unchanged testbench, are listed below. The
+hold stops the queue's offer for 32 of every 256 cycles.
+
+=================================  ====================================================  ===========================
+Change                             Instrumented copy                                     Unchanged testbench
+=================================  ====================================================  ===========================
+nine credits                       12 of 12 pass, at most 7 entries valid at a landing   12 of 12 pass
+eight credits with the hold        12 of 12 pass, at most 7 entries valid at a landing   not run
+nine credits with the hold         11 of 12 fail (axi passes), full queue at edge 246    10 of 12 fail, first cost
+                                   in the workload run                                   mismatch at edge 901
+launch without the room flag       4 of 12 fail (workload, backtoback, dil1, refvalid),  the same 4 fail, cost
+                                   row sequence 16 at edge 1,176 with 0 rows freed       mismatch at edge 1,213
+row rule taken as n < F + 17       the same 4 fail at the same edges                     3 fail, dil1 passes
+=================================  ====================================================  ===========================
+
+The same two rules written as immediate assertions in the RTL, one on the
+launch's count and F in the launch cycle and one on the queue's entries at
+a landing, passed the sign-off's design check and its 12 bench runs. They
+failed the bench check in 11 runs with nine credits and the hold, and in 4
+runs with the rule taken as n < F + 17. These assertions are not in the RTL.
+The credit weakness and finding C7 therefore stay open, and no traffic at
+the ports has been found that fills all 8 entries.
+
 4 Not run or open
 =================
 

@@ -198,3 +198,69 @@ foreach pair $pairs {
 }
 puts [format "edges.tcl: %d pairs in %d rows a side, %.3f um apart" \
   [llength $pairs] $rows_used [expr {double($step) / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Stream port registers
+# ----------------------------------------------------------------------------
+
+# Each stream skid's two registers of bit i stand under pin i of its port,
+# in the lowest rows of the south band, so that every port path is short
+# and every port register hangs on the same part of the clock tree. The
+# rows are used every other one, leaving room for the port buffers and the
+# skid's multiplexers.
+set low_levels {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[dict get $level_lengths [$box yMin]] >= $core_width} {
+    dict set low_levels [$box yMin] [$row getOrient]
+  }
+}
+set low_rows {}
+foreach y [lrange [lsort -integer [dict keys $low_levels]] 0 15] {
+  lappend low_rows [list $y [dict get $low_levels $y]]
+}
+
+# Skid             port
+set port_skids {
+  u_target_skid    tgt_data
+  u_reference_skid ref_data
+  u_collector.u_skid cost_data
+}
+set skid_rows 7
+foreach {skid port} $port_skids {
+  set flops {}
+  set pin_x {}
+  for {set bit 0} {$bit < 256} {incr bit} {
+    set bterm [$block findBTerm "$port\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      error "edges.tcl: no port $port\[$bit\]"
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend pin_x $x
+    foreach register {out_data skid_data} {
+      set inst [$block findInst "$skid.$register\\\[$bit\\\]\$_DFF_P_"]
+      if {$inst eq "NULL"} {
+        error "edges.tcl: no register $skid.$register\[$bit\]"
+      }
+      lappend flops $inst
+    }
+  }
+  set first [expr {max([$core xMin], [lindex $pin_x 0] - $slot_width)}]
+  set last  [expr {min([$core xMax] - 2 * $slot_width, [lindex $pin_x end] + $slot_width)}]
+  set per_row [expr {int(ceil(double([llength $flops]) / $skid_rows))}]
+  set pitch   [expr {double($last - $first) / $per_row}]
+  set index   0
+  foreach inst $flops {
+    lassign [lindex $low_rows [expr {1 + 2 * ($index % $skid_rows)}]] y orient
+    set x [expr {$first + int(($index / $skid_rows) * $pitch / $site_width) * $site_width}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set x [free_x $taken $y $x [[$inst getMaster] getWidth] $site_width]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    incr index
+  }
+  puts [format "edges.tcl: %-20s %d port registers under %s, %.2f to %.2f um" \
+    $skid [llength $flops] $port [expr {double($first) / $dbu}] [expr {double($last) / $dbu}]]
+}
