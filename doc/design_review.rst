@@ -55,27 +55,27 @@ S3    high      A frame could start between two AXI writes of its          Confi
                 configuration, or on reset values.                         and a frame starts only with a committed set.
 S4    high      A write accepted at the ``axi_clk`` edge after the core    The registered reset reaches the AXI slave first, and the   ``reset_core`` (write at the edge after the    covered
                 reset asserted was answered OKAY and never acted.          core logic's reset follows three cycles later.              reset asserts)
-C1    medium    A flop driving the 152 um crossing through the wide M7     Crossing registers are SDFHx4, crossing nets keep the       top-route-3 global route: every crossing net   open
+C1    medium    A flop driving the 152 um crossing through the wide M7     Crossing registers are SDFHx4, crossing nets keep the       top-route-3 global route, every crossing net   open
                 rule reaches 444 ps of slew at SS (363 ps at minimum       minimum width, and the global route stage gives any         under 256 ps at SS
-                width); the wide rule adds more capacitance than it        crossing driver over 80% of the limit its strongest cell.
+                width). The wide rule adds more capacitance than it        crossing driver over 80% of the limit its strongest cell.
                 removes resistance for any driver weaker than a BUFx12f.
 C2    medium    ``tgt_ready`` was loaded at k + 2 and high until k + 3,    The skids' ready flops are held low from the first delay    ``reset_core`` bench run; four-state run       open
                 the edge that resets the skid, so a beat completed its     flop, one cycle before the skid's reset.
                 handshake on the edge that reset the register behind it.
-C3    low       The crossing registers need three reset edges, not two:    Plan text corrected; the minimum core reset of four cycles  reasoning in the plan, section 4.3            covered
+C3    low       The crossing registers need three reset edges, not two:    Plan text corrected; the minimum core reset of four cycles  reasoning in the plan, section 4.3             covered
                 the queue's credit register can load a stale credit at     clears them with an edge to spare.
                 the first reset edge.
 C4    low       The plan named the entry flop as the reset that makes the  Plan text names the core logic's reset, which the RTL       ``reset_core``                                 covered
                 toggle copies load, which would lose a COMMIT accepted     uses.
                 just after ``rst_n`` asserts.
-C5    low       The clock trunk crosses the row, and a clock gate split    The trunk is listed with its cells; the tree stage reports  top-route-3 clock tree stage                   open
+C5    low       The clock trunk crosses the row, and a clock gate split    The trunk is listed with its cells; the tree stage reports  top-route-3 clock tree stage (0 gates split)   covered
                 between the bands would carry an enable across the row     every split gate, and the new RTL leaves no gate with
                 without a register.                                        registers on both sides.
-C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to      Func budgets of ``scan_out`` and ``scan_in`` to be          flat timing and sign-off of top-route-3        open
-                330 um from the west-edge scan ports, against the 500 ps   confirmed by flat timing and sign-off.
+C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  Func budgets of ``scan_out`` and ``scan_in`` to be          flat timing and sign-off of the rebuilt top    open
+                um from the west-edge scan ports, against the 500 ps       confirmed by flat timing and sign-off.
                 output budget in ``func``.
-C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  bench runs; assertion at the queue still       open
-                launch count advancing within a row boundary.              edge t would launch (count plus a launch at t - 1).         to be written
+C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  bench runs; a check at the queue is not        open
+                launch count advancing at a row boundary.                  edge t would launch (count plus a launch at t - 1).         allowed in the bench (rtl-crossing-1)
 ====  ========  =========================================================  ==========================================================  =============================================  ========
 
 2 Status notes
@@ -107,6 +107,12 @@ path is +4.7 ps. The row stays a miss until the slice is rebuilt with the
 minimum input budget of -35 ps (plan, section 5), so that it holds what the
 top delivers.
 
-C1, C2, C5, C6 and C7 wait for the rebuilt top (run top-route-3) and its
-sign-off. C3 and C4 were faults of the plan's text only, and the RTL
-already behaved as the corrected text says.
+C1 and C6 wait for the rebuilt top's routing and sign-off: at global route
+in top-route-3 the crossing register pairs meet the slew budget, while six
+nets of the scan-enable tree are over it. C2 is fixed in the RTL and every
+bench run passes, but no run checks that no stream transfer completes at
+edge k + 3, so it stays open until one does. C3 and C4 were faults of the
+plan's text only, and the RTL already behaved as the corrected text says.
+C5 is covered by the tree stage of top-route-3, which split no clock gate
+between the bands. C7 has no check at the queue, since the bench may not
+reach inside the design, and stays open (rtl-crossing-1).

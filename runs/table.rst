@@ -30,6 +30,16 @@ top-cts-4          shannon_corr    global route, write     -10.1        -12.8   
 top-route-2        shannon_corr    GDS; full sign-off,     -19.5        -65.9     +4.7         15        563        cell area 12,269 um2 (own cells);
                                    SIGNOFF FAIL                                                          (deck)     ECO added 148 slew and 147 hold
                                                                                                                     buffers
+rtl-crossing-1     shannon_corr    RTL checks              -            -         -            -         -          about 540 flops and two clock gates
+                                                                                                                    added to the write path
+scan-order-1       shannon_corr    clock tree, trial       -15.4        -21.1     +4.0         -         -          70,402 cells after the tree, 12,343
+                                                                                                                    hold buffers
+top-pdn-1          shannon_corr    supply grid, trial      -            -         -            -         0 (6       IR 2.149% VDD (sign-off, old grid),
+                                                                                                         windows)   2.21% estimate
+top-eco-1          shannon_corr    ECO trial, stopped in   -            -         -            -         -          180 nets rerouted, 82,932 kept
+                                   detailed route
+top-route-3        shannon_corr    global route            -47.0        -93.4     -48.3        12        -          67,113 cells, 10,537 hold buffers
+                                                                                                                    after the tree
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -87,3 +97,12 @@ the routed netlists. The RTL is frozen from the commit that records
 top-route-2. A later change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, and its record in runs/ quotes the lines
 that call for it. Coverage at both levels is part of CI.
+
+rtl-crossing-1 records the RTL change that makes every crossing of the
+slice row register to register and wires the slices' scan chains in the
+RTL, with the function checks on the RTL. scan-order-1's slack is that of
+its clock tree stage with placement parasitics, on top-cts-4's placement.
+top-pdn-1's DRC figure is the kit's deck on six windows of the grid alone.
+top-eco-1 was stopped after 31 minutes of detailed routing. top-route-3's
+slack is that of its global route stage (setup with the test ports held,
+TNS and hold with them free); it was not routed in detail.
