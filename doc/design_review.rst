@@ -59,9 +59,9 @@ C1    medium    A flop driving the 152 um crossing through the wide M7     Cross
                 rule reaches 444 ps of slew at SS (363 ps at minimum       minimum width, and the global route stage gives any         under 256 ps at SS
                 width). The wide rule adds more capacitance than it        crossing driver over 80% of the limit its strongest cell.
                 removes resistance for any driver weaker than a BUFx12f.
-C2    medium    ``tgt_ready`` was loaded at k + 2 and high until k + 3,    The skids' ready flops are held low from the first delay    ``reset_core`` bench run; four-state run       open
-                the edge that resets the skid, so a beat completed its     flop, one cycle before the skid's reset.
-                handshake on the edge that reset the register behind it.
+C2    medium    ``tgt_ready`` was loaded at k + 2 and high until k + 3,    The skids' ready flops are held low from the first delay    ``reset_core`` and ``reset_both`` bench runs:  covered
+                the edge that resets the skid, so a beat completed its     flop, one cycle before the skid's reset.                    both readies low at the skids' reset edge
+                handshake on the edge that reset the register behind it.                                                               (seen failing on the old timing, checks-3)
 C3    low       The crossing registers need three reset edges, not two:    Plan text corrected; the minimum core reset of four cycles  reasoning in the plan, section 4.3             covered
                 the queue's credit register can load a stale credit at     clears them with an edge to spare.
                 the first reset edge.
@@ -109,9 +109,12 @@ top delivers.
 
 C1 and C6 wait for the rebuilt top's routing and sign-off: at global route
 in top-route-3 the crossing register pairs meet the slew budget, while six
-nets of the scan-enable tree are over it. C2 is fixed in the RTL and every
-bench run passes, but no run checks that no stream transfer completes at
-edge k + 3, so it stays open until one does. C3 and C4 were faults of the
+nets of the scan-enable tree are over it. C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
+``ref_ready`` are low at the edge that resets the stream skids, three edges
+after ``rst_n`` is first sampled low, in every core reset of ``reset_core``
+and ``reset_both``. With the ready flops held from the second delay flop
+instead, as before the fix, ``reset_core``, ``reset_both`` and ``reflate``
+fail (checks-3). C3 and C4 were faults of the
 plan's text only, and the RTL already behaved as the corrected text says.
 C5 is covered by the tree stage of top-route-3, which split no clock gate
 between the bands. C7 has no check at the queue, since the bench may not

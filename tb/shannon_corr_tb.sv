@@ -1055,6 +1055,11 @@ module shannon_corr_tb;
     stream_until = a0 + 4;
     stream_from = 32'h7FFF_FFFF;
     add_window(a0 + 4, reset_r0 + 3, STREAM_PORTS);
+    // The stream skids are reset at edge a0 + 3, and their readies are low
+    // at that edge already, so that no beat completes its handshake on the
+    // edge that resets the register behind it (Shannon-CORR Specification,
+    // section 4.3)
+    add_window(a0 + 3, a0 + 3, PORT_TGT_READY | PORT_REF_READY);
     add_window(reset_x1 + 1, first_axi_edge_after(reset_r0 + 3), PORT_AXI_READY);
 
     wait_until_edge(reset_r0 - 1);
