@@ -362,6 +362,15 @@ the west edge in the south band and reach clock gates and SRAM enables on
 both sides without a register. Both are held constant in ``func`` and are
 timed against the 10 ns shift clock in ``shift``.
 
+Nets that cross the row without a register pair, namely ``test_mode``, the
+scan links between the two sides and the scan input of a chain that starts
+north of the row, cross through two BUFx12f buffers, one at each edge of
+the row and straight above each other, placed by the repair stage before
+electrical repair; no logic stands between them. ``scan_en`` has a buffer
+tree on each side of the row, and the two trees are joined by one such
+pair. The global route stage reports the far-end slew of every crossing net
+against 80% of the slew limit.
+
 4 Clocks, resets and modes
 ==========================
 
@@ -514,8 +523,11 @@ and the one chain that holds flops of both sides crosses once between
 them. Every chain ends on a south band flop near the scan ports, because
 ``scan_out`` has the 500 ps output budget of ``func`` mode, which a
 northern flop missed across the row's unbuffered wire. The stitch stage
-prints each link that crosses the row. The slice's two chains, split at
-the middle of its flops from west to east, follow placement alone.
+prints each link that crosses the row. The slice's two chains are split at
+the middle of its flops from west to east. Within each half the flops are
+grouped by clock-gate leaf, the groups of the half's west part going north
+by mean height and those of its east part coming back south, each group a
+snake across bands 2.7 um tall.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``corr_icg``, with SE
 driven by ``scan_en``, on the slice operand and reference registers, the
@@ -525,6 +537,15 @@ held low while ``test_mode`` is 1. The flow's constraints leave
 ``scan_en`` and ``test_mode`` free, because an ICG whose SE is held at 1
 passes no edge in OpenSTA and would leave the gated registers untimed and
 without hold repair. Sign-off's ``shift`` mode holds both at 1.
+
+A clock gate whose enable comes from an input port through logic alone is
+copied at the clock tree stage for each cluster of up to 16 of its
+registers, the tree's leaf size, so that each copy drives one leaf. A gate
+is a sink of the tree above its registers, so a gate with a subtree of its
+own is clocked that subtree's depth ahead of them: the cost skid's output
+gate, enabled from ``cost_ready``, drove 261 registers, was clocked about
+300 ps before them and missed setup by 47.0 ps against the port's 500 ps
+budget (run top-route-3). It is the only such gate.
 
 A clock gate whose registers lie both in the south band and north of the
 slice row gets a copy for its northern registers at the clock tree stage,
@@ -575,14 +596,20 @@ slice is met by 37.4 ps or more, and the slice side holds 700 ps (the
 routed slice uses at most 252.8 ps). The output budget is therefore
 restated as 700 ps in the slice's constraints. No single minimum input
 budget holds at FF: the top delivers slice inputs as early as -30.4 ps
-while ``u_slice1`` accepts nothing earlier than -8.2 ps, which is the 6.1 ps
-hold miss into ``u_slice1``. The minimum budgets for the slice's next
-rebuild are therefore -35 ps at inputs, so that the slice itself holds
-what the top delivers, and -40 ps at outputs, inside the supported range at
-both corners. The slice's constraints still hold 650 ps and minimum budgets
-of 0, until that rebuild. The top's remaining flat miss in that run is
-setup -19.5 ps at SS on the write queue's stored count, the same path and
-figure as sign-off's.
+while ``u_slice1`` accepts nothing earlier than -8.2 ps. The two figures
+come from different pins; at the pin of the 6.1 ps hold miss into
+``u_slice1`` the top delivers at -15.3 ps and the slice accepts from
+-9.2 ps. A budget of -35 ps, which covers the top's earliest input at any
+pin, took about 1,700 more hold buffers at the slice's placement, and its
+global route overflowed (885 on M2 to M5, at the input registers along the
+south edge). The slice is therefore rebuilt with -20 ps at inputs, which
+covers the missing pin with 4.7 ps to spare before the slice's own hold
+margin, and -40 ps at outputs, inside the supported range at both corners.
+Its hold repair uses the delay cells HB1xp67 to HB3xp67, which give the
+same delay in fewer cells than buffers. Flat timing on the rebuilt top
+judges the result; a pin that the top still delivers earlier than the
+slice accepts is mended on the top's side, where the south band has room
+for delay.
 
 Inside the slice, a two-entry command queue feeds the tap sequencer, which
 turns each command into 25 read requests. The reference SRAM is read once per

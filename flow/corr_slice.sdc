@@ -76,10 +76,23 @@ if {$mode eq "shift"} {
   set output_budget 4000
 } else {
   set input_budget  550
-  set output_budget 650
+  set output_budget 700
 }
 
-set_input_delay  {*}$outside -max $input_budget  $inputs
-set_input_delay  {*}$outside -min 0              $inputs
-set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0              $outputs
+# Minimum budgets from flat timing at FF (Shannon-CORR Specification,
+# section 5). The worst hold into a slice came at a pin where the top
+# delivered its input 15.3 ps before the slice's mean clock arrival and the
+# slice accepted nothing earlier than 9.2 ps before it, so inputs are held
+# from 20 ps before. A budget of -35 ps, which would hold the top's earliest
+# input at any pin (30.4 ps), took 1,700 more hold buffers at placement and
+# the slice's global route overflowed (885). Outputs are sampled no earlier
+# than 28.5 ps before the mean, and the slice holds them up to 54.1 ps.
+# The same minimum budgets hold in every mode, since they follow the clock,
+# not the period.
+set input_min_budget  -20
+set output_min_budget -40
+
+set_input_delay  {*}$outside -max $input_budget      $inputs
+set_input_delay  {*}$outside -min $input_min_budget  $inputs
+set_output_delay {*}$outside -max $output_budget     $outputs
+set_output_delay {*}$outside -min $output_min_budget $outputs

@@ -153,7 +153,7 @@ repair_design
 # budget counts from the early mean arrival and the flop is checked at its
 # late one, so the buffer ceiling is raised above the default.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  15 -max_buffer_percent 40
+repair_hold  -hold_margin  15 -max_buffer_percent 40
 
 detailed_placement
 optimize_mirroring

@@ -27,18 +27,47 @@ global_placement \
 # ----------------------------------------------------------------------------
 
 # Two chains of equal length, chain 0 on the west half of the flops and
-# chain 1 on the east half. Each runs north from its scan_in pin in the
-# west part of its half, snaking across bands 2.7 um tall, and returns south
-# in the east part to its scan_out pin. The order follows placement only.
+# chain 1 on the east half. Within a half the flops are grouped by their
+# clock-gate leaf, the nearest gate on the clock net or the free clock.
+# The groups of the half's west part go north by mean height and those of
+# its east part come back south, each walked as a snake across bands
+# 2.7 um tall, so a scan link joins two leaves only where groups meet.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set band  [expr {round(2.7 * $dbu)}]
+
+proc clock_leaf {net} {
+  global clock_leaves
+  set key [$net getName]
+  if {[info exists clock_leaves($key)]} {
+    return $clock_leaves($key)
+  }
+  set leaf "free"
+  if {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "global_place.tcl: clock net $key has no driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set leaf [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set leaf [clock_leaf [[$inst findITerm A] getNet]]
+    } else {
+      error "global_place.tcl: clock net $key is driven by $master"
+    }
+  }
+  set clock_leaves($key) $leaf
+  return $leaf
+}
 
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+      [clock_leaf [[$inst findITerm CLK] getNet]]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -61,6 +90,26 @@ proc snake {flops band north} {
   return $order
 }
 
+proc leaf_order {flops band north} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set order {}
+  foreach group [lsort -real -[expr {$north ? "increasing" : "decreasing"}] -index 0 $ranked] {
+    lappend order {*}[snake [lindex $group 1] $band $north]
+  }
+  return $order
+}
+
 foreach chain {0 1} {
   if {$chain == 0} {
     set members [lrange $flops 0 [expr {$half - 1}]]
@@ -69,8 +118,8 @@ foreach chain {0 1} {
   }
   set split [expr {[llength $members] / 2}]
   set order [concat \
-    [snake [lrange $members 0 [expr {$split - 1}]] $band 1] \
-    [snake [lrange $members $split end] $band 0]]
+    [leaf_order [lrange $members 0 [expr {$split - 1}]] $band 1] \
+    [leaf_order [lrange $members $split end] $band 0]]
 
   # scan_in feeds the first SI, each QN the next SI, the last QN scan_out
   set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -108,7 +157,16 @@ foreach chain {0 1} {
       odb::dbNet_destroy $tied_net
     }
   }
-  puts "global_place.tcl: chain $chain holds [llength $order] flops"
+  set leaves 0
+  set leaf   ""
+  foreach inst $order {
+    set flop_leaf [clock_leaf [[$inst findITerm CLK] getNet]]
+    if {$flop_leaf ne $leaf} {
+      incr leaves
+      set leaf $flop_leaf
+    }
+  }
+  puts "global_place.tcl: chain $chain holds [llength $order] flops ($leaves leaf groups)"
 }
 
 global_connect

@@ -40,7 +40,7 @@ report_tns -max
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold  -hold_margin  20
+repair_hold  -hold_margin  20
 
 # Cells moved by the repair are legalized and their nets routed again
 global_route -start_incremental

@@ -36,3 +36,22 @@ source  $platform_dir/setRC.tcl
 # Cells kept out of repair: the platform's congestion list, clock gates,
 # latches, falling-edge scan flops and plain flops
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFF* DHL* DLL*}]
+
+# Hold repair with the delay cells HB1xp67 to HB3xp67, which the platform's
+# list keeps out of every other repair. Hold repair at the slice's input
+# budget of -20 ps put about 4,500 plain buffers among the input registers
+# at the south edge, and global routing overflowed there (86 and 128 in two
+# trials); a delay cell gives the same delay in fewer cells. Freed for the
+# whole flow, they also became port and repair buffers (an HB1xp67 of 92 ps
+# on an output), so they are freed only for the hold repair itself. With
+# HB4xp67 among them, hold repair put three of them (120 ps each at SS) on
+# one input and missed setup by 22.2 ps at global route; with HB1xp67 to
+# HB3xp67 setup was met by 8.8 ps there, with HB1xp67 and HB2xp67 alone by
+# 4.2 ps and 442 more cells. The top's flow loads this file and repairs
+# hold the same way.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}

@@ -85,7 +85,7 @@ repair_design
 # Clocks are still ideal here. Setup is repaired against the slow corner and
 # hold against the fast one; both are loaded, and each check takes its worst.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  10
+repair_hold  -hold_margin  10
 
 global_connect
 

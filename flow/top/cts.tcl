@@ -105,6 +105,118 @@ puts "cts.tcl: $split clock gates split between the south band and the crossbar"
 detailed_placement -max_displacement {500 300}
 
 # ----------------------------------------------------------------------------
+# Port-fed clock gates, one per register cluster
+# ----------------------------------------------------------------------------
+
+# A gate is a sink of the tree above its registers, so a gate with a subtree
+# of its own is clocked that subtree's depth ahead of them. The cost skid's
+# output gate, enabled from the cost_ready port, drove 261 registers and was
+# clocked about 300 ps before them; its enable missed setup by 47.0 ps
+# against the port's budget (run top-route-3). A gate whose enable is
+# reached from an input port through logic alone is copied for each cluster
+# of up to 16 of its registers, the tree's leaf size, so that each copy
+# drives one leaf and is clocked one gate delay ahead of its registers.
+
+# True if the net is reached from an input port through logic alone. The
+# test controls are held by case analysis in func mode and do not count.
+proc port_fed {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ni {scan_en test_mode}} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+        [port_fed [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Loads split at the median of the longer side until each part has at most
+# limit of them; a load is {iterm x y}
+proc clusters {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat \
+    [clusters [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+    [clusters [lrange $sorted $middle end] $limit]]
+}
+
+set cluster_size 16
+set copied_gates 0
+set gate_copies  0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL" || ![port_fed $enable 8]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $cluster_size} {
+    continue
+  }
+  set index 0
+  foreach group [clusters $loads $cluster_size] {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set name "[$inst getName]_leaf$index"
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach term {CLK ENA SE} {
+        [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  puts "cts.tcl: [$inst getName] enabled from a port, [llength $loads] registers on $index gates"
+  incr copied_gates
+}
+puts "cts.tcl: $copied_gates port-fed clock gates copied, $gate_copies copies added"
+detailed_placement -max_displacement {500 300}
+
+# ----------------------------------------------------------------------------
 # South registers on a buffer of their own
 # ----------------------------------------------------------------------------
 
@@ -469,7 +581,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Hold repair counts -max_passes in endpoints visited, not in passes, and
 # tests it only between passes. At the default of 10,000 it stopped after one
 # pass over the tree's 12,100 failing endpoints, one buffer each.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_passes 100000
+repair_hold -hold_margin 10 -max_buffer_percent 40 -max_passes 100000
 
 detailed_placement -max_displacement {500 300}
 optimize_mirroring

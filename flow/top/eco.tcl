@@ -95,7 +95,7 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # As at the tree stage, the pass limit counts endpoints visited
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_passes 100000
+repair_hold -hold_margin 10 -max_buffer_percent 10 -max_passes 100000
 
 # One tie cell for each load. A shared TIELO drove eight port buffers at
 # 595 ps of slew (run top-cts-4), which repair_design leaves alone. Placed
