@@ -38,7 +38,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-repair_design
+# Margins for the detailed router's detours over the global route: without
+# them three scan and logic pins came out of routing at up to 329 ps of
+# slew at SS against the 320 ps limit
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold  -hold_margin  20
 
