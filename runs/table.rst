@@ -7,7 +7,8 @@ before the clock tree has ideal clocks and placement parasitics. Slack
 figures at routing are sign-off's, with extracted parasitics at SS (setup)
 and FF (hold). Paths through the SRAM rest on its typical-only view and are
 estimates. All runs used eight threads, except the top's detailed routing
-(12 or 14) and its ECO stage (14, then 10), as their records say.
+(12 or 14), its ECO stage (14, then 10) and slice-route-2's placement to
+the clock tree (four), as their records say.
 
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 Run                Level           Stage reached           WNS (ps)     TNS (ps)  Hold (ps)    Overflow  DRC        Area
@@ -40,6 +41,9 @@ top-eco-1          shannon_corr    ECO trial, stopped in   -            -       
                                    detailed route
 top-route-3        shannon_corr    global route            -47.0        -93.4     -48.3        12        -          67,113 cells, 10,537 hold buffers
                                                                                                                     after the tree
+slice-route-2      corr_slice      GDS, SIGNOFF PASS       +9.7         0         +14.6        0         0          20,306 cells at global route,
+                                                                                                                    cell area 2,802 um2; 2,913 hold
+                                                                                                                    buffers, delay cells
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
