@@ -103,13 +103,19 @@ on the routed top with its routed slices in top-route-2 and misses: hold
 -6.1 ps at FF into ``u_slice1`` (-5.5 ps with the test ports held). The
 top's own -5.3 ps miss of that run came from a port reference unlike
 sign-off's, and with the reference of sign-off's top run its worst own hold
-path is +4.7 ps. The row stays a miss until the slice is rebuilt with the
-minimum input budget of -35 ps (plan, section 5), so that it holds what the
-top delivers.
+path is +4.7 ps. The slice is now rebuilt with a minimum input budget of -20 ps
+(slice-route-2, plan section 5), which covers the missing pin; the row stays
+a miss until flat timing passes on the rebuilt top, which has not yet been
+run.
 
-C1 and C6 wait for the rebuilt top's routing and sign-off: at global route
-in top-route-3 the crossing register pairs meet the slew budget, while six
-nets of the scan-enable tree are over it. C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
+C1 and C6 stay open. On the rebuilt top's routed database before its ECO
+(top-route-4), one crossing, driven by a BUFx3 that placement repair put at
+the south edge, reads 496.8 ps of slew at SS against 286.8 ps estimated at
+global route, and the path from ``u_slice3``'s ``scan_out[1]`` to the
+``scan_out[11]`` port misses its 500 ps budget by 33.5 ps; the ECO's result
+is not yet signed off.
+
+C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
 ``ref_ready`` are low at the edge that resets the stream skids, three edges
 after ``rst_n`` is first sampled low, in every core reset of ``reset_core``
 and ``reset_both``. With the ready flops held from the second delay flop

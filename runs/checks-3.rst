@@ -9,8 +9,8 @@ with the result listed below. None of these inputs is committed.
 ==================================  ==============================================  =====================================================
 Check                               Bad input                                       Result
 ==================================  ==============================================  =====================================================
-tb/shannon_corr_tb.sv, stream       ``assign port_ready_n = stage_n[1];`` in        ``BENCH FAIL tgt_ready high at edge 714 while the
-readies at the skids' reset edge    rtl/top/corr_reset.v, the timing before the     core is in reset`` in ``reset_core``; ``reset_both``
+tb/shannon_corr_tb.sv, stream       ``assign port_ready_n = stage_n[1];`` in        BENCH FAIL, "tgt_ready high at edge 714 while the
+readies at the skids' reset edge    rtl/top/corr_reset.v, the timing before the     core is in reset", in ``reset_core``; ``reset_both``
 (review finding C2)                 fix of finding C2                               (edge 283) and ``reflate`` (edge 8645) fail the same
                                                                                     way
 ==================================  ==============================================  =====================================================

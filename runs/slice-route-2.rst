@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 slice-route-2: corr_slice rebuilt with the restated budgets, signed off
-=====================================================================
+=======================================================================
 
 The slice was rebuilt from its grid database (2_6_pdn, unchanged since
 slice-route-1) with the budgets of the specification, section 5: a
@@ -11,7 +11,7 @@ its hold repair uses the delay cells HB1xp67 to HB3xp67. ``signoff run
 signoff/corr_slice.toml`` (signoff 1.6d) ran every check on the result.
 
 Global placement to the clock tree ran at four threads in the trial that
-chose the delay cells (trial C below), global route to GDS at eight. The
+chose the delay cells (trial E2 below), global route to GDS at eight. The
 flow's default is eight throughout, so a rebuild from an empty folder places
 the slice at eight threads and gives a slightly different placement.
 
@@ -29,7 +29,9 @@ A         input min -35 ps, leaf-ordered chains                885        -     
 A2        input min -20 ps, leaf-ordered chains                86         -            -           21,382
                                                                                                    (tree)
 B         input min -20 ps, chains by location                 128        -            -           -
-C         as A2, HB1xp67 to HB4xp67 free in every repair       0          -22.2        +5.95       18,733
+C         as A2, HB1xp67 to HB4xp67 free in every repair       0          -2.4         -2.5        18,681
+                                                                                                   (tree)
+D         as A2, HB1xp67 to HB4xp67 in hold repair only        0          -22.2        +5.95       18,733
                                                                                                    (tree)
 E1        as A2, HB1xp67 and HB2xp67 in hold repair only       0          +4.2         +4.3        20,744
 E2        as A2, HB1xp67 to HB3xp67 in hold repair only        0          +8.8         +4.0        20,302
@@ -40,7 +42,7 @@ among the input registers and their hold buffers (the congestion report
 names ``refwr_data``, ``cmd_*`` and ``tap_cost`` nets there). The order of
 the chains made little difference (A2 against B). In C the delay cells
 became port buffers as well (an HB1xp67 of 92 ps on ``rdreq_col[2]``, an
-HB3xp67 on every input), and hold repair put three HB4xp67 of 120 ps each
+HB3xp67 on every input). In D hold repair put three HB4xp67 of 120 ps each
 at SS on one input, ``refwr_data[153]``, which then missed setup by
 22.2 ps. E2 was taken. Its global route stage was then run again with 10%
 slew and capacitance margins in repair_design, because sign-off of the

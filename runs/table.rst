@@ -44,6 +44,9 @@ top-route-3        shannon_corr    global route            -47.0        -93.4   
 slice-route-2      corr_slice      GDS, SIGNOFF PASS       +9.7         0         +14.6        0         0          20,306 cells at global route,
                                                                                                                     cell area 2,802 um2; 2,913 hold
                                                                                                                     buffers, delay cells
+top-route-4        shannon_corr    detailed route;         -18.2        -74.9     -52.0        12        0 (238     58,302 cells at global route,
+                                   sign-off before the                                                    windows)  3,750 hold buffers; routed with
+                                   ECO, SIGNOFF FAIL                                                                0 violations
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
