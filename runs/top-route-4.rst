@@ -175,6 +175,30 @@ not yet run.
 - The clock tree's leaf clusters are held to 50 um (flow/top/cts.tcl).
 - The ECO stage routes again after DRT-1231, as above.
 
+The rebuild with these changes ran from the floorplan to global route in
+this record, at eight threads, on the slice's final views:
+
+==========================================  ==============  ==============
+Figure                                      this run        rebuild
+==========================================  ==============  ==============
+Hold buffers after the tree                 3,233           3,276
+Cells at global route                       58,302          58,361
+Crossing drivers made strongest             3               251
+Crossing nets over 256 ps (estimate)        2 of 278        1 of 278
+Worst crossing net (ps, estimate)           286.8           281.0
+Overflow                                    12 (M6)         14 (9 on M6,
+                                                            5 on M4)
+Setup at global route (ps)                  -40.0           -30.9
+Hold at global route (ps)                   -65.2           -39.4
+==========================================  ==============  ==============
+
+Its worst setup path is again ``u_slice3``'s ``scan_out[1]`` to the
+``scan_out[11]`` port (review finding C6), and its worst hold path an
+SRAM's write data, which the ECO repairs. Four inputs of one net,
+``_72913_`` to ``_72916_``, stand at the head of the slew list in every run
+(378.8 ps here); their net is not yet traced. The rebuild was stopped at
+global route with the session; it was not routed in detail.
+
 7 Not run
 =========
 

@@ -272,11 +272,15 @@ detailed_placement -max_displacement {500 300}
 # buffered after balancing, so clusters are held to 50 um. The builder's
 # own choice of up to 30 sinks a leaf left two clock pins at 62.3 ps of
 # slew at TT against the 60 ps limit (run top-route-2), so a leaf takes 16.
+# Leaf clusters had no diameter limit, and one leaf of bank 7's gated tree
+# spread 10 sinks over 72 x 65 um at 156.7 ps of clock slew (run
+# top-route-4), so they are held to 50 um like the macro level.
 clock_tree_synthesis \
   -root_buf                      BUFx12f_ASAP7_75t_L \
   -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size          16 \
+  -sink_clustering_max_diameter  50 \
   -macro_clustering_max_diameter 50 \
   -repair_clock_nets
 

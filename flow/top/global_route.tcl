@@ -306,9 +306,14 @@ estimate_parasitics -global_routing
 repair_design
 
 # Crossing nets are held to 80% of the slew limit at this stage, which
-# leaves the rest to detailed routing and extraction
+# leaves the rest to detailed routing and extraction. The estimate here fell
+# short of the routed wire on crossings: one read 286.8 ps at this stage and
+# 496.8 ps at sign-off, behind a BUFx3 that placement repair had put at the
+# row's edge (run top-route-4). Every crossing driver is therefore given its
+# strongest cell, whatever its estimate; the report below still judges the
+# estimate against the budget.
 set slew_budget [expr {0.8 * [sta::max_slew_check_limit]}]
-strengthen_drivers [crossing_nets $block $row_low $row_high] $slew_budget
+strengthen_drivers [crossing_nets $block $row_low $row_high] 0.0
 
 global_route -start_incremental
 detailed_placement -max_displacement {500 300}
