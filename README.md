@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr at global route](runs/shannon_corr_grt6.png)
 
-The design is **not signed off**. `corr_slice` is rebuilt with the port budgets of the specification's section 5 and gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks). `shannon_corr` was rebuilt on it with the crossings of the slice row register to register, and routed in detail with no violation (run top-route-4). Sign-off of that routed database before its ECO passes equiv, rtl, LVS, routing, the bench, gate-level runs, coverage and mutants, and DRC (no judged marker), and misses slack, slew, clock slew on one bank's gated tree, IR and the slice abstract check (section 3 of the record); every miss has its row in `signoff/pending`. The top is rebuilt from its floorplan on the slice's final views in the next run. The last full sign-off after an ECO is still run top-route-2 (commit d667399).
+The design is **not signed off**. `corr_slice` is rebuilt with the port budgets of the specification's section 5 and gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks). `shannon_corr` was rebuilt on it with the crossings of the slice row register to register, and routed in detail with no violation (run top-route-4). Sign-off of that routed database before its ECO passes equiv, rtl, LVS, routing, the bench, gate-level runs, coverage and mutants, and DRC (no judged marker), and misses slack, slew, clock slew on one bank's gated tree, IR and the slice abstract check (section 3 of the record); every miss has its row in `signoff/pending`. The top rebuilt from its floorplan on the slice's final views has reached global route (top-route-4, section 6). The last full sign-off after an ECO is still run top-route-2 (commit d667399).
 
 ## Targets and results
 
