@@ -144,6 +144,21 @@ proc net_changed {net} {
   return 0
 }
 
+# The incremental global route takes up the detailed wires of each net
+# whose pins the repair changed, when it updates that net's route for the
+# resizer's estimate (seen on the slice's routed database: a buffer put
+# before one load left its net and the new net without wires once the
+# route was updated). Those nets are counted here; the detailed router
+# routes every net that has no wires.
+set taken_up 0
+foreach name [dict keys $connections] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    incr taken_up
+  }
+}
+puts "eco.tcl: $taken_up nets lost their wires to the incremental global route"
+
 set rerouted 0
 set kept     0
 foreach net [$block getNets] {
@@ -167,15 +182,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # access point (DRT-1231 on u_xbar_l2.rdrsp_data[560]'s SI pin, 55 minutes
 # into the run top-route-4, on a net that the repair had not touched). The
 # pin's net then loses its wires too and the router runs again, up to five
-# times; the pin is read from the session's log.
-set log_file $build/5_3_eco.log
+# times. The error that the router raises names only the message's number,
+# and the session's log is not yet written out when it stops, so each
+# attempt's output is also copied to a file of its own, read for the pin.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
+  set log_file $build/5_3_eco_route_$attempt.log
+  utl::teeFileBegin $log_file
+  set failed [catch {
     detailed_route \
       -output_drc           $build/5_3_eco_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose              1
-  } message]} {
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
     break
   }
   if {![string match *DRT-1231* $message] || $attempt >= 5} {
