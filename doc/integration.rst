@@ -231,25 +231,29 @@ to 700 ps with the slice's next rebuild.
 ======
 
 Every flop is a scan flop (``SDFH``), and its scan path inverts, since the
-cell has only QN. The unit has twelve chains on ``scan_in[0]`` to
+cell has only QN. The end registers of chains 8 to 11 are the exception:
+each takes its SI from the net on its D and does not invert its chain. The
+unit has twelve chains on ``scan_in[0]`` to
 ``scan_in[11]`` and ``scan_out[0]`` to ``scan_out[11]``, shifted at 100 MHz
 with ``scan_en`` and ``test_mode`` at 1. Each chain stays in one clock
 domain. The chains are listed below, with their lengths from the
 Shannon-CORR Specification, section 4.5, which governs them.
 
-=======  ===========  =================================================  ============
-Chains   Clock        Contents                                           Flops
-=======  ===========  =================================================  ============
-0 to 6   ``clk``      the top's own flops, stitched by the flow          about 2,330
-7        ``axi_clk``  the top's own flops, stitched by the flow          89
-8 to 11  ``clk``      chain 8 + s through both chains of ``u_slice`` s   about 2,265
-=======  ===========  =================================================  ============
+=======  ===========  ==========================================================  ============
+Chains   Clock        Contents                                                    Flops
+=======  ===========  ==========================================================  ============
+0 to 6   ``clk``      the top's own flops, stitched by the flow                   about 2,330
+7        ``axi_clk``  the top's own flops, stitched by the flow                   89
+8 to 11  ``clk``      chain 8 + s through ``scan_in_q[s]``, both chains of        about 2,267
+                      ``u_slice`` s and ``scan_out_q[s]``
+=======  ===========  ==========================================================  ============
 
 The last scan shift run on routed netlists (run top-route-2) predates this
 chain plan. It flushed eleven chains of 2,302 to 2,306 flops on ``clk``,
 which then held the slices' chains, and one of 89 on ``axi_clk``, 25,451
 flops in all. The parity that a test program needs for each chain follows
-from the chain's length in the routed netlist.
+from the number of its flops that invert, which is its length in the routed
+netlist less the two end registers on chains 8 to 11.
 
 9 Views
 =======

@@ -97,10 +97,12 @@ The scan ports are listed below. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``axi_clk``. They hold the top's own flops and are stitched by
 the flow, so in the RTL ``scan_in[7:0]`` drive nothing and ``scan_out[7:0]``
 are tied low. Chains 8 to 11 are clocked by ``clk`` and are connected in the
-RTL. Chain 8 + s runs from ``scan_in[8 + s]`` into chain 0 of slice s, from
-that chain's ``scan_out[0]`` into the slice's ``scan_in[1]``, and from its
-``scan_out[1]`` to the top's ``scan_out[8 + s]``. The chain lengths are given
-in the specification.
+RTL. Chain 8 + s runs from ``scan_in[8 + s]`` through the end register
+``scan_in_q[s]`` into chain 0 of slice s, from that chain's ``scan_out[0]``
+into the slice's ``scan_in[1]``, and from its ``scan_out[1]`` through the end
+register ``scan_out_q[s]`` to the top's ``scan_out[8 + s]``. In ``func``
+mode ``scan_out[8 + s]`` therefore shows the slice's ``scan_out[1]`` one
+``clk`` cycle late. The chain lengths are given in the specification.
 
 ================  ===  =====  =============================================
 Port              Dir  Width  Description

@@ -487,22 +487,40 @@ synchronous. Each chain stays in one clock domain. The slice has two
 chains of about 1,130 flops, which end on its ``scan_out`` ports. The top
 has twelve chains, listed below.
 
-=======  ===========  ====================================================  ===========
-Chains   Clock        Contents                                              Flops
-=======  ===========  ====================================================  ===========
-0 to 6   ``clk``      the top's own flops, stitched by the flow             about 2,330
-7        ``axi_clk``  the top's own flops, stitched by the flow             89
-8 to 11  ``clk``      chain 8 + s joins both chains of slice s in the RTL   about 2,265
-=======  ===========  ====================================================  ===========
+=======  ===========  =========================================================  ===========
+Chains   Clock        Contents                                                   Flops
+=======  ===========  =========================================================  ===========
+0 to 6   ``clk``      the top's own flops, stitched by the flow                  about 2,330
+7        ``axi_clk``  the top's own flops, stitched by the flow                  89
+8 to 11  ``clk``      chain 8 + s joins both chains of slice s between two end   about 2,267
+                      registers, in the RTL
+=======  ===========  =========================================================  ===========
 
-Chain 8 + s enters slice s at its ``scan_in[0]``, leaves its chain 0 at
-``scan_out[0]`` into ``scan_in[1]``, and leaves its chain 1 at
-``scan_out[1]`` for the top's ``scan_out[8 + s]``.
+Chain 8 + s starts on the end register ``scan_in_q[s]``, which takes
+``scan_in[8 + s]``. It enters slice s at its ``scan_in[0]``, leaves its
+chain 0 at ``scan_out[0]`` into ``scan_in[1]``, and leaves its chain 1 at
+``scan_out[1]`` into the end register ``scan_out_q[s]``, which drives
+``scan_out[8 + s]``. Both end registers stand beside their pins on the west
+edge (section 6.5). The port paths are therefore a few microns long, and the
+wire of up to 300 um between the west edge and a slice's scan pin is a
+full-cycle path from register to register. Without them the slice's last
+flop drove ``scan_out[11]`` across the south band and missed the port's
+500 ps output budget in ``func`` by 33.5 ps at SS, and ``scan_in[11]`` and
+``scan_in[10]`` met their 500 ps input budget into the slices by only 24.5
+and 47.3 ps (run top-route-4).
+
+The end registers are scan flops like every other flop. The flow leaves
+them out of chains 0 to 7 and connects each one's SI to the net on its D,
+so that in shift as in capture it loads its chain's bit. Chain 8 + s is
+therefore two flops longer than the slice's two chains. An end register
+does not invert its chain, because the inverter that synthesis puts beside
+a QN-only flop lies on the chain in both modes, so the inversion of chain
+8 + s follows from the slice's flops alone.
 
 Because the slice chains are connected in the RTL, the top's RTL and its
 netlist agree on every slice pin. ``scan_out[7:0]`` are tied low in the RTL
 until the flow stitches chains 0 to 7, and ``scan_out[11:8]`` carry the
-slices' outputs, which the slice's RTL ties low.
+slices' outputs one cycle late, which the slice's RTL ties low.
 
 The flow cuts the top's ``clk`` flops into chains 0 to 6 of equal length
 (2,328 or 2,329 flops in run scan-order-1), and chain 7 holds every
@@ -765,6 +783,19 @@ crossing net's worst far-end slew. Besides the 275 pairs, the crossing nets
 are ``scan_en``, ``test_mode`` and eight scan links, whose slew is held to
 the same budget, and the clock tree's trunk, which the tree stage builds
 with BUFx12f and BUFx8 cells.
+
+6.5 Scan port registers
+-----------------------
+
+The end registers of chains 8 to 11 (section 4.5) are placed before global
+placement and fixed there, like the crossing registers. Each stands in the
+full-width row nearest its pin's height on the west edge, as far west as
+the row's end cells allow. The west pins are 0.192 um apart, so the eight
+registers of ``scan_in[8]`` to ``scan_in[11]`` and ``scan_out[8]`` to
+``scan_out[11]`` take about 11 rows of the south band between y = 25 and
+28 um. The floorplan script finds them by their RTL names, ``scan_in_q``
+and ``scan_out_q``. The AXI4-Lite registers and the other scan ports are
+left to global placement.
 
 7 Size
 ======
