@@ -68,7 +68,7 @@ $(eval $(call top_stage,macros,       $(TOP_BUILD)/2_1_floorplan.odb flow/top/ba
 $(eval $(call top_stage,pins,         $(TOP_BUILD)/2_2_macros.odb,                                2_3_pins))
 $(eval $(call top_stage,pdn,          $(TOP_BUILD)/2_3_pins.odb,                                  2_4_pdn))
 $(eval $(call top_stage,global_place, $(TOP_BUILD)/2_5_scan.odb flow/top/edges.tcl $(TOP_TIMING),  3_1_global_place))
-$(eval $(call top_stage,stitch,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_SLICE_NETLIST),     3_2_stitch))
+$(eval $(call top_stage,stitch,       $(TOP_BUILD)/3_1_global_place.odb $(TOP_SLICE_NETLIST) flow/top/chain_check.tcl, 3_2_stitch))
 $(eval $(call top_stage,repair,       $(TOP_BUILD)/3_2_stitch.odb $(TOP_TIMING),                  3_3_repair))
 $(eval $(call top_stage,detail_place, $(TOP_BUILD)/3_3_repair.odb $(TOP_TIMING),                  3_4_detail_place))
 $(eval $(call top_stage,cts,          $(TOP_BUILD)/3_4_detail_place.odb $(TOP_TIMING),            4_1_cts))

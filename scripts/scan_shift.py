@@ -34,8 +34,9 @@ STORAGE_CELL = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 MODULE       = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
 INSTANCE     = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
 FLOW_CHAIN   = re.compile(r"chain (\d+) holds (\d+) flops")
+FLOW_PLAIN   = re.compile(r"\((\d+) end registers")
 FLOW_WARNING = re.compile(r"WARNING chain \d+ ")
-CHAIN_LINE   = re.compile(r"^chain (\d+) length (\d+) parity (\d) checked (\d+) mismatches (\d+) "
+CHAIN_LINE   = re.compile(r"^chain (\d+) length (\d+) inversion (\d) checked (\d+) mismatches (\d+) "
                           r"unknown (\d+) pattern (\d+)$")
 BROKEN_LINE  = re.compile(r"^chain (\d+) length none unknown (\d+) of (\d+) samples$")
 SCAN_INPUT   = re.compile(r"\.SI\(\s*([^()]*?)\s*\)")
@@ -76,17 +77,23 @@ def count_cells(netlists, top):
 
 
 def flow_lengths(log):
-    """Chain lengths that the flow reports, and its warnings on chains."""
+    """Chain lengths that the flow reports, the end registers of each chain,
+    which load the chain's bit without inverting it, and the flow's warnings
+    on chains."""
     lengths = {}
+    plain = {}
     warnings = []
     if log.is_file():
         for line in log.read_text(errors="replace").splitlines():
             match = FLOW_CHAIN.search(line)
             if match:
-                lengths[int(match.group(1))] = int(match.group(2))
+                chain = int(match.group(1))
+                lengths[chain] = int(match.group(2))
+                registers = FLOW_PLAIN.search(line)
+                plain[chain] = int(registers.group(1)) if registers else 0
             elif FLOW_WARNING.search(line):
                 warnings.append(line.strip())
-    return lengths, warnings
+    return lengths, plain, warnings
 
 
 def move_scan_input(netlist, moved, donor, out):
@@ -202,7 +209,7 @@ def main(argv):
 
     # At the top, chains 8 to 11 run through the slices in the RTL, and the
     # stitch stage warns when the netlist does not connect them so
-    expected, warnings = flow_lengths(log)
+    expected, plain, warnings = flow_lengths(log)
     problems += [f"flow log: {line}" for line in warnings]
     if not expected:
         problems.append(f"no chain lengths in {log}")
@@ -236,7 +243,7 @@ def main(argv):
         match = CHAIN_LINE.match(line)
         if match:
             values = [int(value) for value in match.groups()]
-            chains[values[0]] = {"length": values[1], "parity": values[2], "checked": values[3],
+            chains[values[0]] = {"length": values[1], "inversion": values[2], "checked": values[3],
                                  "mismatches": values[4], "unknown": values[5], "pattern": values[6]}
             continue
         match = BROKEN_LINE.match(line)
@@ -256,7 +263,7 @@ def main(argv):
     if not done:
         problems.append("the harness did not finish")
 
-    print(f"{'Chain':<7}{'Length':>8}{'Flow':>8}{'Parity':>8}{'Checked':>9}{'Wrong':>7}{'Unknown':>9}")
+    print(f"{'Chain':<7}{'Length':>8}{'Flow':>8}{'Inverts':>9}{'Checked':>9}{'Wrong':>7}{'Unknown':>9}")
     measured_total = 0
     for chain in range(level["chains"]):
         result = chains.get(chain)
@@ -269,7 +276,7 @@ def main(argv):
             print(f"{chain:<7}{'none':>8}{flow_text:>8}")
             continue
         measured_total += result["length"]
-        print(f"{chain:<7}{result['length']:>8}{flow_text:>8}{result['parity']:>8}{result['checked']:>9}"
+        print(f"{chain:<7}{result['length']:>8}{flow_text:>8}{result['inversion']:>9}{result['checked']:>9}"
               f"{result['mismatches']:>7}{result['unknown']:>9}")
         if result["unknown"]:
             problems.append(f"chain {chain}: {result['unknown']} unknown samples at scan_out")
@@ -279,6 +286,12 @@ def main(argv):
             problems.append(f"chain {chain}: pattern of {result['pattern']} bits is not longer than the chain")
         if flow is not None and flow != result["length"]:
             problems.append(f"chain {chain}: {result['length']} flops, the flow reports {flow}")
+
+        # Every flop inverts but the end registers
+        inverting = result["length"] - plain.get(chain, 0)
+        if result["inversion"] != inverting % 2:
+            problems.append(f"chain {chain}: inversion {result['inversion']}, but its {inverting} inverting "
+                            f"flops give {inverting % 2}")
 
     print(f"scan_shift: chains hold {measured_total} flops, the netlists have {scan_flops} scan flops")
     if measured_total != scan_flops:

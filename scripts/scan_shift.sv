@@ -118,7 +118,7 @@ module scan_shift #(
   // --------------------------------------------------------------------------
   // Cycle c samples scan_out at the falling edge and then drives scan_in,
   // which the next rising edge takes. A chain of L flops therefore returns
-  // the bit driven in cycle c in cycle c + L, inverted when L is odd.
+  // the bit driven in cycle c in cycle c + L, inverted or not.
   int                depth;
   int                seed;
   int                zeros_end;
@@ -186,15 +186,18 @@ module scan_shift #(
     // Results per chain
     // ------------------------------------------------------------------------
     // The length is the delay from the first one driven to the first change
-    // at scan_out, and the parity of the length gives the inversion. Every
-    // later sample must then be the inverted or plain bit driven L cycles
-    // before, flushes and pattern alike.
+    // at scan_out, and the value left by the flush of zeros gives the
+    // inversion. Every later sample must then be the inverted or plain bit
+    // driven L cycles before, flushes and pattern alike. The script judges
+    // the inversion against the chain's cells, since an end register of a
+    // top chain loads its chain's bit without inverting it.
     for (int chain = 0; chain < CHAINS; chain++) begin
       int                length;
       int                checked;
       int                mismatches;
       int                unknown;
       logic              first;
+      logic              inversion;
       logic              expected;
       logic [CHAINS-1:0] word;
 
@@ -219,12 +222,13 @@ module scan_shift #(
         continue;
       end
 
+      inversion = first;
       checked = 0;
       mismatches = 0;
       unknown = 0;
       for (int cycle = length; cycle < cycles; cycle++) begin
         word = driven[cycle - length];
-        expected = word[chain] ^ length[0];
+        expected = word[chain] ^ inversion;
         word = sampled[cycle];
         checked = checked + 1;
         if ($isunknown(word[chain]))
@@ -232,8 +236,8 @@ module scan_shift #(
         else if (word[chain] !== expected)
           mismatches = mismatches + 1;
       end
-      $display("chain %0d length %0d parity %0d checked %0d mismatches %0d unknown %0d pattern %0d",
-               chain, length, length % 2, checked, mismatches, unknown, pattern_end - ones_end);
+      $display("chain %0d length %0d inversion %0d checked %0d mismatches %0d unknown %0d pattern %0d",
+               chain, length, inversion, checked, mismatches, unknown, pattern_end - ones_end);
     end
     $display("cycles %0d depth %0d", cycles, depth);
     $display("SCAN HARNESS DONE");

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# edges.tcl: crossing registers at the slice row's two edges
+# edges.tcl: crossing and port registers placed at their edges
 # ----------------------------------------------------------------------------
 
 # Sourced by global_place.tcl on the scan-swapped netlist. Every net that
@@ -264,3 +264,47 @@ foreach {skid port} $port_skids {
   puts [format "edges.tcl: %-20s %d port registers under %s, %.2f to %.2f um" \
     $skid [llength $flops] $port [expr {double($first) / $dbu}] [expr {double($last) / $dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan port registers
+# ----------------------------------------------------------------------------
+
+# Chains 8 to 11 start and end on a register of the top, which stands in the
+# full-width row at the height of its west pin, as far west as the row's
+# end cells allow. The port paths are then a few microns long, and the run
+# to the slice row is a full cycle from register to register.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set scan_ports {
+  scan_in_q  scan_in
+  scan_out_q scan_out
+}
+set placed 0
+foreach {register port} $scan_ports {
+  for {set slice 0} {$slice < 4} {incr slice} {
+    set inst  [$block findInst "$register\\\[$slice\\\]\$_DFF_P_"]
+    set bterm [$block findBTerm "$port\[[expr {8 + $slice}]\]"]
+    if {$inst eq "NULL" || $bterm eq "NULL"} {
+      error "edges.tcl: no register $register\[$slice\] or port $port\[[expr {8 + $slice}]\]"
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+
+    set y      ""
+    set orient ""
+    dict for {level level_orient} $low_levels {
+      if {$y eq "" || abs($level + $row_height / 2 - $pin_y) < abs($y + $row_height / 2 - $pin_y)} {
+        set y      $level
+        set orient $level_orient
+      }
+    }
+    set x [free_x $taken $y [$core xMin] [[$inst getMaster] getWidth] $site_width]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    puts [format "edges.tcl: %-16s at (%.3f, %.3f) um beside %s at y = %.3f um" \
+      [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$bterm getName] \
+      [expr {double($pin_y) / $dbu}]]
+    incr placed
+  }
+}
+puts "edges.tcl: $placed scan port registers beside their west pins"

@@ -49,13 +49,26 @@ proc clock_source {net} {
   return $clock_sources($key)
 }
 
+# The registers at both ends of chains 8 to 11 belong to those chains and
+# stay out of chains 0 to 7. They are found by their RTL names.
+set end_registers {}
+for {set slice 0} {$slice < 4} {incr slice} {
+  foreach register {scan_in_q scan_out_q} {
+    set inst [$block findInst "$register\\\[$slice\\\]\$_DFF_P_"]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      error "stitch.tcl: no scan flop $register\[$slice\]"
+    }
+    dict set end_registers [$inst getName] $inst
+  }
+}
+
 # Flops below the middle of the slice row are south, the rest north, as
 # the clock tree stage splits the gates and the free clock
 set middle [expr {round(($slice_y + $slice_height / 2) * $dbu)}]
 
 set domains {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $end_registers [$inst getName]]} {
     continue
   }
   lassign [clock_source [[$inst findITerm CLK] getNet]] port leaf
@@ -148,7 +161,8 @@ proc domain_order {flops band} {
 # ----------------------------------------------------------------------------
 
 # The clk flops are cut into seven chains of equal length. Chains 8 to 11
-# run through the slices' own chains in the RTL and are not touched here.
+# run through the slices' own chains in the RTL, and only the SI pins of
+# their end registers are connected here.
 #
 # scan_out has the func mode's 500 ps output budget, which a north flop
 # missed across the slice row's unbuffered wire (run scan-order-1). A chain
@@ -277,10 +291,23 @@ dict for {chain order} $chains {
 # Slice chains
 # ----------------------------------------------------------------------------
 
-# Chain 8 + s enters u_slice<s> at scan_in[0], leaves its chain 0 into its
-# chain 1 and ends on scan_out[8 + s], all in the RTL. The connection is
-# checked on the nets, and its length counted from the slice netlist, whose
-# two chains the slice flow splits evenly.
+# An end register's SI takes the net on its D, so that it loads the chain's
+# bit in shift as in capture and adds one flop to its chain. The inverter
+# that synthesis puts on one side of it then lies on the chain in both
+# modes, so the register does not invert the chain.
+dict for {name inst} $end_registers {
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} {
+    error "stitch.tcl: end register $name has no D net"
+  }
+  connect_input [$inst findITerm SI] $data
+}
+
+# Chain 8 + s enters scan_in_q[s] from scan_in[8 + s], u_slice<s> at
+# scan_in[0], leaves its chain 0 into its chain 1 and ends on scan_out_q[s]
+# and scan_out[8 + s], all in the RTL. The connection is checked on the
+# nets, and its length counted from the slice netlist, whose two chains the
+# slice flow splits evenly.
 set channel [open $::env(TOP_SLICE_NETLIST) r]
 set slice_flops [regexp -all -line {^\s*SDFH\w+\s} [read $channel]]
 close $channel
@@ -292,12 +319,17 @@ proc same_net {first second} {
   return [expr {$first ne "NULL" && $first eq $second}]
 }
 
-# Timing-driven placement may have buffered a long scan net, so a slice pin
-# is traced back through buffers to its source net, or on to its port
+proc passes_through {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Synthesis and timing-driven placement may have put inverters or buffers on
+# these nets, so a pin is traced back through them to its source net, or on
+# to its port or register pin
 proc source_side {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![passes_through [$driver getInst]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -313,7 +345,7 @@ proc load_side {net} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![passes_through [[lindex $loads 0] getInst]]} {
       break
     }
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
@@ -322,19 +354,25 @@ proc load_side {net} {
 }
 
 for {set slice 0} {$slice < 4} {incr slice} {
-  set chain    [expr {8 + $slice}]
-  set inst     [$block findInst u_slice$slice]
-  set scan_in  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set chain      [expr {8 + $slice}]
+  set inst       [$block findInst u_slice$slice]
+  set first      [dict get $end_registers "scan_in_q\\\[$slice\\\]\$_DFF_P_"]
+  set last       [dict get $end_registers "scan_out_q\\\[$slice\\\]\$_DFF_P_"]
+  set scan_in    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_out   [[$block findBTerm "scan_out\[$chain\]"] getNet]
   if {$inst eq "NULL"} {
     error "stitch.tcl: no instance u_slice$slice"
   }
-  if {[same_net $scan_in [source_side [[$inst findITerm "scan_in\[0\]"] getNet]]] &&
+  if {[same_net $scan_in [source_side [[$first findITerm D] getNet]]] &&
+      [same_net [[$first findITerm QN] getNet] [source_side [[$inst findITerm "scan_in\[0\]"] getNet]]] &&
       [same_net [[$inst findITerm "scan_out\[0\]"] getNet] [source_side [[$inst findITerm "scan_in\[1\]"] getNet]]] &&
-      [same_net [load_side [[$inst findITerm "scan_out\[1\]"] getNet]] $scan_out]} {
-    puts "stitch.tcl: chain $chain holds $slice_flops flops on clk (u_slice$slice chains 0 and 1)"
+      [same_net [load_side [[$inst findITerm "scan_out\[1\]"] getNet]] [[$last findITerm D] getNet]] &&
+      [same_net [load_side [[$last findITerm QN] getNet]] $scan_out]} {
+    puts "stitch.tcl: chain $chain holds [expr {$slice_flops + 2}] flops on clk\
+      (2 end registers, u_slice$slice chains 0 and 1)"
   } else {
-    puts "stitch.tcl: WARNING chain $chain does not run through u_slice$slice in the netlist"
+    puts "stitch.tcl: WARNING chain $chain does not run through scan_in_q\[$slice\], u_slice$slice and\
+      scan_out_q\[$slice\] in the netlist"
   }
 }
 
@@ -375,5 +413,7 @@ foreach inst [$block getInsts] {
 if {$open} {
   error "stitch.tcl: $open scan flops have no SI driver"
 }
+
+source flow/top/chain_check.tcl
 
 write_db $::env(TOP_OUT)

@@ -423,6 +423,23 @@ module shannon_corr (
   );
 
   // --------------------------------------------------------------------------
+  // Slice chain ends
+  // --------------------------------------------------------------------------
+  // Chains 8 to 11 start and end on a register beside the west scan ports,
+  // so that the run to the slice row is a full cycle and not a port budget.
+  // Each register is a scan flop whose SI the flow ties to its D.
+  reg  [3:0] scan_in_q;
+  reg  [3:0] scan_out_q;
+  wire [3:0] slice_scan_out;
+
+  always @(posedge clk) begin
+    scan_in_q  <= scan_in[11:8];
+    scan_out_q <= slice_scan_out;
+  end
+
+  assign scan_out[11:8] = scan_out_q;
+
+  // --------------------------------------------------------------------------
   // Slices
   // --------------------------------------------------------------------------
   // Each slice's two chains are joined into one top chain
@@ -454,8 +471,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[255:0]),
     .tap_valid    (tap_valid[0]),
     .tap_cost     (tap_cost[15:0]),
-    .scan_in      ({slice0_scan_middle, scan_in[8]}),
-    .scan_out     ({scan_out[8], slice0_scan_middle}),
+    .scan_in      ({slice0_scan_middle, scan_in_q[0]}),
+    .scan_out     ({slice_scan_out[0], slice0_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -483,8 +500,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[511:256]),
     .tap_valid    (tap_valid[1]),
     .tap_cost     (tap_cost[31:16]),
-    .scan_in      ({slice1_scan_middle, scan_in[9]}),
-    .scan_out     ({scan_out[9], slice1_scan_middle}),
+    .scan_in      ({slice1_scan_middle, scan_in_q[1]}),
+    .scan_out     ({slice_scan_out[1], slice1_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -512,8 +529,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[767:512]),
     .tap_valid    (tap_valid[2]),
     .tap_cost     (tap_cost[47:32]),
-    .scan_in      ({slice2_scan_middle, scan_in[10]}),
-    .scan_out     ({scan_out[10], slice2_scan_middle}),
+    .scan_in      ({slice2_scan_middle, scan_in_q[2]}),
+    .scan_out     ({slice_scan_out[2], slice2_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
@@ -541,8 +558,8 @@ module shannon_corr (
     .rdrsp_data   (rdrsp_data[1023:768]),
     .tap_valid    (tap_valid[3]),
     .tap_cost     (tap_cost[63:48]),
-    .scan_in      ({slice3_scan_middle, scan_in[11]}),
-    .scan_out     ({scan_out[11], slice3_scan_middle}),
+    .scan_in      ({slice3_scan_middle, scan_in_q[3]}),
+    .scan_out     ({slice_scan_out[3], slice3_scan_middle}),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );
