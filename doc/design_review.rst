@@ -71,9 +71,10 @@ C4    low       The plan named the entry flop as the reset that makes the  Plan 
 C5    low       The clock trunk crosses the row, and a clock gate split    The trunk is listed with its cells; the tree stage reports  top-route-3 clock tree stage (0 gates split)   covered
                 between the bands would carry an enable across the row     every split gate, and the new RTL leaves no gate with
                 without a register.                                        registers on both sides.
-C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  Func budgets of ``scan_out`` and ``scan_in`` to be          flat timing and sign-off of the rebuilt top    open
-                um from the west-edge scan ports, against the 500 ps       confirmed by flat timing and sign-off.
-                output budget in ``func``.
+C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  An end register of the top beside each west scan pin of     sign-off of the top rebuilt with the end       open
+                um from the west-edge scan ports, against the 500 ps       chains 8 to 11 (``scan_in_q``, ``scan_out_q``), its SI on   registers, ``func`` port budgets of
+                output budget in ``func``.                                 its D net, so that the run to the slice is a full cycle.    ``scan_in`` and ``scan_out``; scan shift
+                                                                                                                                       simulation on the routed netlists
 C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  bench runs; a check at the queue is not        open
                 launch count advancing at a row boundary.                  edge t would launch (count plus a launch at t - 1).         allowed in the bench (rtl-crossing-1)
 ====  ========  =========================================================  ==========================================================  =============================================  ========
@@ -108,12 +109,19 @@ path is +4.7 ps. The slice is now rebuilt with a minimum input budget of -20 ps
 a miss until flat timing passes on the rebuilt top, which has not yet been
 run.
 
-C1 and C6 stay open. On the rebuilt top's routed database before its ECO
+C1 stays open. On the rebuilt top's routed database before its ECO
 (top-route-4), one crossing, driven by a BUFx3 that placement repair put at
 the south edge, reads 496.8 ps of slew at SS against 286.8 ps estimated at
-global route, and the path from ``u_slice3``'s ``scan_out[1]`` to the
-``scan_out[11]`` port misses its 500 ps budget by 33.5 ps; the ECO's result
-is not yet signed off.
+global route; the ECO's result is not yet signed off.
+
+C6: fix built, covering run pending. In top-route-4 the path from
+``u_slice3``'s ``scan_out[1]`` to the ``scan_out[11]`` port missed its
+500 ps budget by 33.5 ps at SS, and the ECO's repair could not recover it.
+The input paths from ``scan_in[11]`` and ``scan_in[10]`` into the slices
+met their budget by 24.5 and 47.3 ps. Each end of chains 8 to 11 now has
+an end register beside its west pin (plan sections 4.5 and 6.5). The top
+has been synthesized with them and its stitch stage run (scan-ends-1), but
+no routed top with them has been built or signed off.
 
 C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
 ``ref_ready`` are low at the edge that resets the stream skids, three edges

@@ -47,6 +47,8 @@ slice-route-2      corr_slice      GDS, SIGNOFF PASS       +9.7         0       
 top-route-4        shannon_corr    detailed route;         -18.2        -74.9     -52.0        12        0 (238     58,302 cells at global route,
                                    sign-off before the                                                    windows)  3,750 hold buffers; routed with
                                    ECO, SIGNOFF FAIL                                                                0 violations
+scan-ends-1        shannon_corr    synthesis and scan      -            -         -            -         -          49,494 cells, 8,018 um2, 16,955
+                                   stitch, trial                                                                    flops; chains 8 to 11 of 2,267
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -113,3 +115,6 @@ top-pdn-1's DRC figure is the kit's deck on six windows of the grid alone.
 top-eco-1 was stopped after 31 minutes of detailed routing. top-route-3's
 slack is that of its global route stage (setup with the test ports held,
 TNS and hold with them free); it was not routed in detail.
+scan-ends-1 adds the end registers of chains 8 to 11 (review finding C6)
+and ran at three threads from synthesis to the scan stitch only; it has no
+slack figure.
