@@ -49,6 +49,8 @@ top-route-4        shannon_corr    detailed route;         -18.2        -74.9   
                                    ECO, SIGNOFF FAIL                                                                0 violations
 scan-ends-1        shannon_corr    synthesis and scan      -            -         -            -         -          49,494 cells, 8,018 um2, 16,955
                                    stitch, trial                                                                    flops; chains 8 to 11 of 2,267
+slice-route-3      corr_slice      GDS, SIGNOFF PASS,      +4.5         0         +8.5         0         0          20,347 cells, supply pins every
+                                   trial                                                                            2.7 um, drop 0.11% and 0.22%
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -117,4 +119,6 @@ slack is that of its global route stage (setup with the test ports held,
 TNS and hold with them free); it was not routed in detail.
 scan-ends-1 adds the end registers of chains 8 to 11 (review finding C6)
 and ran at three threads from synthesis to the scan stitch only; it has no
-slack figure.
+slack figure. slice-route-3 ran in a scratch checkout with the slice's supply
+pins every 2.7 um, on one to two cores at eight threads; the top was not
+rebuilt on it.

@@ -15,11 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The M5 straps are the slice's supply pins, which the top joins from M6.
+# The top's sign-off feeds each pin at its middle with its share of the
+# slice's current. With pairs every 5.4 um, the busiest VDD pin carried
+# 1.84 mA over its 0.54 um of M5 to the nearest stack, 3.8 mV of the 14.9 mV
+# drop at the slices (run top-route-4). Pairs every 2.7 um halve each
+# pin's share, at the cost of 12% of the slice's M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset 0.3 -spacing 0.072
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 2.7  -offset 0.3 -spacing 0.072
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
