@@ -37,7 +37,7 @@ existing slice grid.
 =========
 
 The slice flow ran from its grid stage (2_6_pdn) to its views in a scratch
-checkout of commit 3f7e57e with the pitch changed, at eight threads on one
+checkout of commit fc07ebf with the pitch changed, at eight threads on one
 to two cores, and ``signoff run signoff/corr_slice.toml`` (signoff 1.6d)
 ran every check on the result. The flow's grid script is the one committed
 with this record.
