@@ -121,6 +121,23 @@ foreach chain {0 1} {
     [leaf_order [lrange $members 0 [expr {$split - 1}]] $band 1] \
     [leaf_order [lrange $members $split end] $band 0]]
 
+  # scan_out takes the last QN's net, so the chain ends on a flop whose QN
+  # drives no port. The east chain ended on tap_cost[15]'s register once
+  # the supply pins stood every 2.7 um, and the port shared its net.
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    set end_net [[[lindex $order $index] findITerm QN] getNet]
+    if {$end_net eq "NULL" || [llength [$end_net getBTerms]] == 0} {
+      break
+    }
+  }
+  if {$index < $last} {
+    set end_flop [lindex $order $index]
+    lset order $index [lindex $order $last]
+    lset order $last  $end_flop
+    puts "global_place.tcl: chain $chain ends on [$end_flop getName], whose QN drives no port"
+  }
+
   # scan_in feeds the first SI, each QN the next SI, the last QN scan_out
   set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$source_net eq "NULL"} {
