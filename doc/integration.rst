@@ -163,10 +163,11 @@ A sequence that serves both the power-up and a later restart is as follows.
 =========================
 
 The unit's supply pins are its M9 straps, VDD and VSS in pairs 5.556 um
-apart, with a strap under the middle of every bump column. M8 pairs cross
-them 10.8 um apart, and 5.4 um apart over the slices, where via stacks join
-them to the slices' M5 supply pins. M6 and M7 carry no supply strap
-(Shannon-CORR Specification, section 6.3).
+apart, with a strap under the middle of every bump column. M8 pairs 0.64 um
+wide cross them 3.6 um apart over the whole core, and one pair straddles
+the slice row's middle. Via stacks join the M8 straps to the core's M5
+straps, to the M5 straps over the SRAMs and to the slices' M5 supply pins.
+M6 and M7 carry no supply strap (Shannon-CORR Specification, section 6.3).
 
 Sign-off fed the grid from a bump array that ``scripts/bump_sources.py``
 generates from the routed grid into the ``[power]`` table of
@@ -175,7 +176,8 @@ generates from the routed grid into the ``[power]`` table of
 =====  =====  ==================  =======================  ===========
 Rail   Bumps  Columns x (um)      Rows y (um)              Feed points
 =====  =====  ==================  =======================  ===========
-VDD    49     25 to 325, step 50  34.1 to 334.1, step 50   588
+VDD    56     25 to 325, step 50  9.1, and 34.1 to 334.1   672
+                                  step 50
 VSS    42     50 to 300, step 50  9.1 to 309.1, step 50    504
 =====  =====  ==================  =======================  ===========
 

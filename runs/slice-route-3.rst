@@ -81,3 +81,9 @@ tolerance; the csv still holds slice-route-2's figures.
   figure.
 - The clock latency rose by 8.3 ps, which the top's tree takes from the
   views when it is rebuilt.
+- The slice's floorplan check was not run on this slice. In CI, the slice
+  placed from an empty folder with these supply pins ended its east chain
+  on the register of ``tap_cost[15]``, whose net then also held
+  ``scan_out[1]``, and the check failed. The stitch now ends a chain on a
+  flop that drives no port, so a rebuild from the committed files differs
+  from this run from global placement on, and is signed off again.
