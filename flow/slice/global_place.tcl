@@ -110,6 +110,28 @@ proc leaf_order {flops band north} {
   return $order
 }
 
+# A flop's QN drives a port, directly or through one buffer or inverter
+proc drives_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+          [llength [[$output getNet] getBTerms]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach chain {0 1} {
   if {$chain == 0} {
     set members [lrange $flops 0 [expr {$half - 1}]]
@@ -122,12 +144,13 @@ foreach chain {0 1} {
     [leaf_order [lrange $members $split end] $band 0]]
 
   # scan_out takes the last QN's net, so the chain ends on a flop whose QN
-  # drives no port. The east chain ended on tap_cost[15]'s register once
-  # the supply pins stood every 2.7 um, and the port shared its net.
+  # drives no port, directly or through one buffer or inverter. Once the
+  # supply pins stood every 2.7 um, the east chain ended on the register of
+  # tap_cost[15], whose inverter drives that port, and the floorplan check
+  # found both ports at the chain's end.
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index > 0} {incr index -1} {
-    set end_net [[[lindex $order $index] findITerm QN] getNet]
-    if {$end_net eq "NULL" || [llength [$end_net getBTerms]] == 0} {
+    if {![drives_port [[[lindex $order $index] findITerm QN] getNet]]} {
       break
     }
   }
