@@ -223,57 +223,9 @@ puts "eco.tcl: $neighbour_nets nets of neighbouring cells to route again"
 global_route -end_incremental -allow_congestion
 global_connect
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-# The router can stop on a pin that a new cell beside it left without an
-# access point (DRT-1231 on u_xbar_l2.rdrsp_data[560]'s SI pin, 55 minutes
-# into the run top-route-4, on a net that the repair had not touched). The
-# pin's net then loses its wires too and the router runs again, up to five
-# times. The error that the router raises names only the message's number,
-# and the session's log is not yet written out when it stops, so each
-# attempt's output is also copied to a file of its own, read for the pin.
-for {set attempt 1} {1} {incr attempt} {
-  set log_file $build/5_3_eco_route_$attempt.log
-  utl::teeFileBegin $log_file
-  set failed [catch {
-    detailed_route \
-      -output_drc           $build/5_3_eco_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose              1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 5} {
-    error "eco.tcl: detailed_route stopped: $message"
-  }
-  set channel [open $log_file r]
-  set text    [read $channel]
-  close $channel
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $found] == 0} {
-    error "eco.tcl: DRT-1231 without a pin in $log_file"
-  }
-  set pin_name [lindex $found end]
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $inst_name]
-  }
-  if {$inst eq "NULL"} {
-    error "eco.tcl: no cell $inst_name for DRT-1231"
-  }
-  set net [[$inst findITerm $term_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco.tcl: attempt $attempt stopped on $pin_name, wires of [$net getName] taken up"
-}
-
-check_antennas -report_file $build/5_3_eco_antennas.rpt
-
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
+# The repaired database is routed in a session of its own (eco_route.tcl)
 write_db $::env(TOP_OUT)
