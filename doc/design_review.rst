@@ -109,14 +109,23 @@ path is +4.7 ps. The slice is now rebuilt with a minimum input budget of -20 ps
 a miss until flat timing passes on the rebuilt top, which has not yet been
 run.
 
-C1 stays open. On the rebuilt top's routed database before its ECO
-(top-route-4), one crossing, driven by a BUFx3 that placement repair put at
-the south edge, reads 496.8 ps of slew at SS against 286.8 ps estimated at
-global route; the ECO's result is not yet signed off.
+C1 stays open. On the top routed again with every crossing driver made
+strongest (top-route-5), 17 crossings behind a BUFx12f read 354 to 435 ps
+of slew at SS after the ECO's repair, against the 320 ps limit. The
+extraction gives the M7 run over the row 32.2 ohm per um, where the
+platform's figure that global route and the repairs use is 12.5, so global
+route estimated the crossings at about 40% of their resistance and passed
+them (worst 281.0 ps). The fix set the wider M7 rule aside because it adds
+more capacitance than it removes resistance behind a driver weaker than a
+BUFx12f; these drivers are BUFx12f, and the wire's own delay limits them.
+The next run sets M7's resistance to the extraction's value and routes the
+crossings on a wider M7 rule; neither is yet in the flow.
 
 C6: fix built, covering run pending. In top-route-4 the path from
 ``u_slice3``'s ``scan_out[1]`` to the ``scan_out[11]`` port missed its
-500 ps budget by 33.5 ps at SS, and the ECO's repair could not recover it.
+500 ps budget by 33.5 ps at SS, and the ECO's repair could not recover it;
+in top-route-5 the miss was 75.2 ps with extracted parasitics, since the
+port reference's clock came 100 ps earlier than at global route.
 The input paths from ``scan_in[11]`` and ``scan_in[10]`` into the slices
 met their budget by 24.5 and 47.3 ps. Each end of chains 8 to 11 now has
 an end register beside its west pin (plan sections 4.5 and 6.5). The top

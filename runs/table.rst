@@ -51,6 +51,9 @@ scan-ends-1        shannon_corr    synthesis and scan      -            -       
                                    stitch, trial                                                                    flops; chains 8 to 11 of 2,267
 slice-route-3      corr_slice      GDS, SIGNOFF PASS,      +4.5         0         +8.5         0         0          20,347 cells, supply pins every
                                    trial                                                                            2.7 um, drop 0.11% and 0.22%
+top-route-5        shannon_corr    detailed route, ECO     -50.4        -51.4     -57.7        14        -          58,361 cells at global route,
+                                   not converged; sign-                                                             3,276 hold buffers; routed with
+                                   off before the ECO                                                               0 violations, ECO left 4,462
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -121,4 +124,8 @@ scan-ends-1 adds the end registers of chains 8 to 11 (review finding C6)
 and ran at three threads from synthesis to the scan stitch only; it has no
 slack figure. slice-route-3 ran in a scratch checkout with the slice's supply
 pins every 2.7 um, on one to two cores at eight threads; the top was not
-rebuilt on it.
+rebuilt on it. top-route-5's slack is sign-off's on its routed database
+before the ECO, from a run of the timing, clock, electrical, macro, drop,
+routing and LVS checks only (its WNS is the output setup of review finding
+C6, its TNS the sum of setup and output setup); its ECO stage ended with
+4,462 router violations and is not signed off.
