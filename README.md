@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route5.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the top uses that slice. A slice with its supply pins every 2.7 um, for the top's drop at the slices, also gives SIGNOFF PASS (slice-route-3) and is the committed flow's slice for the next pass. `shannon_corr` was rebuilt from its floorplan on the signed-off slice and routed in detail with no violation (run top-route-5, from commit 3f7e57e). Its ECO's detailed route stopped twice on DRT-1231 and, routed again in the same session, ended with 4,462 violations, so no repaired top is signed off. Sign-off of the routed database before its ECO passes LVS, routing, parasitics, corners, power, placement and the slice abstract check, and misses slack (hold before the ECO's repair, and 50.4 ps on the `scan_out[11]` port of review finding C6), slew on 17 crossings of the slice row, clock slew on bank 7's gated tree, port register skew and IR; every miss has its row in `signoff/pending`. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the top uses that slice. A slice with its supply pins every 2.7 um, for the top's drop at the slices, also gives SIGNOFF PASS (slice-route-3); the committed flow builds it with a later change to its scan stitch, and that build is not yet signed off. `shannon_corr` was rebuilt from its floorplan on the signed-off slice and routed in detail with no violation (run top-route-5, from commit 3f7e57e). Its ECO's detailed route stopped twice on DRT-1231 and, routed again in the same session, ended with 4,462 violations, so no repaired top is signed off. Sign-off of the routed database before its ECO passes LVS, routing, parasitics, corners, power, placement and the slice abstract check, and misses slack (hold before the ECO's repair, and 50.4 ps on the `scan_out[11]` port of review finding C6), slew on 17 crossings of the slice row, clock slew on bank 7's gated tree, port register skew and IR; every miss has its row in `signoff/pending`. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
 
 ## Targets and results
 
