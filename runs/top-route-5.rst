@@ -199,9 +199,19 @@ traced further.
 
 The tree stage held its leaf clusters to 50 um in this run, and bank 7's
 gated tree still reads 153.4 ps at its registers (156.7 ps in
-top-route-4). The limit on the cluster diameter therefore does not reach
-that tree; which part of the tree stage builds it, and with what leaf
-size, is to be read from the tree stage's log in the next run.
+top-route-4). The tree builder's log for that gate's net::
+
+    [INFO CTS-0028]  Total number of sinks: 256.
+    [INFO CTS-0029]  Register sinks will be clustered in groups of up to 16 and with maximum cluster diameter of 50.0 um.
+    [INFO CTS-0019]  Total number of sinks after clustering: 17.
+    [INFO CTS-0025]     Width:  84.7050.
+    [INFO CTS-0026]     Height: 65.4910.
+    [INFO CTS-0101]  Average sink wire length 92.99 um
+
+Bank 6's gate has 56.45 um on average. The limit did reach the tree: each
+leaf of up to 16 registers spans up to 50 um, and behind one leaf buffer
+that wire reads 153.4 ps at TT. Smaller leaves on the banks' gated trees
+are the next change.
 
 4.2 Static drop
 ---------------

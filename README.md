@@ -38,7 +38,7 @@ Closure work in progress, each part recorded in `runs/`: every crossing of the s
 
 Built for the next pass and not yet run through layout: an end register beside each west scan pin of chains 8 to 11, so that `scan_out[11]` no longer carries the 300 um run from the east slice (review finding C6, scan-ends-1); the slice's supply pins every 2.7 um (slice-route-3); a slice stitch that ends no chain on a flop driving a port; and an ECO that routes in sessions of its own, with the nets beside every new cell routed again (top-route-5).
 
-Open, each with its row in `signoff/pending`: the top rebuilt on these, with its ECO and a full sign-off; hold before the ECO and the output setup of C6; slew on 17 crossings of the slice row, whose M7 extracts at 32.2 ohm per um against the 12.5 that global route assumes (review finding C1; a wider M7 rule and the extraction's resistance in the flow are not yet built); clock slew on bank 7's gated tree (153.4 ps at TT, not reached by the tree's 50 um leaf limit) and port register skew (54.7 ps at SS); IR at the slices' pins and at two SRAM clock buffers; flat timing on the rebuilt top; review finding C7 (`doc/design_review.rst`); and release 1.0, which waits for a clean-checkout `make signoff`.
+Open, each with its row in `signoff/pending`: the top rebuilt on these, with its ECO and a full sign-off; hold before the ECO and the output setup of C6; slew on 17 crossings of the slice row, whose M7 extracts at 32.2 ohm per um against the 12.5 that global route assumes (review finding C1; a wider M7 rule and the extraction's resistance in the flow are not yet built); clock slew on bank 7's gated tree (153.4 ps at TT, whose leaves of 16 registers span up to 50 um) and port register skew (54.7 ps at SS); IR at the slices' pins and at two SRAM clock buffers; flat timing on the rebuilt top; review finding C7 (`doc/design_review.rst`); and release 1.0, which waits for a clean-checkout `make signoff`.
 
 **RTL freeze.** The RTL is frozen from this pass on (run top-route-2, recorded in `runs/table.rst`): a change to `rtl/` now needs a reason from a report, a review finding or a failing test, recorded in `runs/` with the lines that call for it. Two changes have been made under that rule: the slice-row crossings and the slices' scan chains (run rtl-crossing-1, from top-route-2's sign-off lines) and the stream readies in reset (review finding C2). Coverage at both levels runs in CI (`make ci`).
 
