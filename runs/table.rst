@@ -54,6 +54,8 @@ slice-route-3      corr_slice      GDS, SIGNOFF PASS,      +4.5         0       
 top-route-5        shannon_corr    detailed route, ECO     -50.4        -51.4     -57.7        14        -          58,361 cells at global route,
                                    not converged; sign-                                                             3,276 hold buffers; routed with
                                    off before the ECO                                                               0 violations, ECO left 4,462
+slice-route-4      corr_slice      GDS, SIGNOFF PASS       +13.8        0         +1.6         0         0          20,386 cells, committed flow of
+                                                                                                                    the next pass
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1

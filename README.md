@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route5.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the top uses that slice. A slice with its supply pins every 2.7 um, for the top's drop at the slices, also gives SIGNOFF PASS (slice-route-3); the committed flow builds it with a later change to its scan stitch, and that build is not yet signed off. `shannon_corr` was rebuilt from its floorplan on the signed-off slice and routed in detail with no violation (run top-route-5, from commit 3f7e57e). Its ECO's detailed route stopped twice on DRT-1231 and, routed again in the same session, ended with 4,462 violations, so no repaired top is signed off. Sign-off of the routed database before its ECO passes LVS, routing, parasitics, corners, power, placement and the slice abstract check, and misses slack (hold before the ECO's repair, and 50.4 ps on the `scan_out[11]` port of review finding C6), slew on 17 crossings of the slice row, clock slew on bank 7's gated tree, port register skew and IR; every miss has its row in `signoff/pending`. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the top uses that slice. The committed flow's slice for the next pass, with its supply pins every 2.7 um for the top's drop at the slices and a stitch that ends no chain on a port's register, also gives SIGNOFF PASS (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%; slice-route-3 before the stitch change). `shannon_corr` was rebuilt from its floorplan on the signed-off slice and routed in detail with no violation (run top-route-5, from commit 3f7e57e). Its ECO's detailed route stopped twice on DRT-1231 and, routed again in the same session, ended with 4,462 violations, so no repaired top is signed off. Sign-off of the routed database before its ECO passes LVS, routing, parasitics, corners, power, placement and the slice abstract check, and misses slack (hold before the ECO's repair, and 50.4 ps on the `scan_out[11]` port of review finding C6), slew on 17 crossings of the slice row, clock slew on bank 7's gated tree, port register skew and IR; every miss has its row in `signoff/pending`. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, `corr_slice` | 1.0 GHz | setup +9.7 ps (SS), hold +14.6 ps (worst corner), output setup +12.1 ps, extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out | slice-route-2 |
+| Core clock, `corr_slice` | 1.0 GHz | setup +9.7 ps (SS), hold +14.6 ps (worst corner), output setup +12.1 ps, extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out; the next pass's slice: setup +13.8 ps, hold +1.6 ps (FF, an input) | slice-route-2, slice-route-4 |
 | Core clock, `shannon_corr` | 1.0 GHz | **missed**: on the rebuilt top's routed database before its ECO, setup -1.0 ps (SS, 1 endpoint), output setup -50.4 ps to `scan_out[11]` (review finding C6), hold -57.7 ps (SS), -39.4 ps (FF), sign-off; the ECO that repairs hold did not converge; after top-route-2's ECO, setup -19.5 ps and hold +4.7 ps; flat timing not yet run on the rebuilt top (top-route-2: -19.5 ps setup, -6.1 ps hold at FF into `u_slice1`) | top-route-5, top-route-2 |
 | Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1), on RTL and on the routed top with routed slices | function-1, top-route-2 |
 | Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices | function-1, top-route-2 |
