@@ -237,3 +237,33 @@ near them, or fewer SRAM pins each, and neither is in the flow yet.
 - The ECO routes the nets of every cell beside a new or changed cell again.
 - Not yet in the flow: M7's resistance at the extraction's value, and a
   wider M7 rule for the crossings (section 2.2).
+
+6 The next pass at global route
+===============================
+
+After landing the changes above, the top ran from synthesis to global route
+in the build folder with the committed flow of commit b201729 and the slice
+of slice-route-4, at eight threads. It was read at global route only:
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+Cells at synthesis                          49,494 (49,523 before the end registers)
+Chains 8 to 11                              2,267 flops each; end registers fixed at
+                                            x = 1.19 to 2.54 um, y = 25.1 to 27.8 um
+Hold buffers after the tree                 4,308 (3,276 in this run)
+Overflow                                    11
+Crossing nets over 256 ps (estimate)        0 of 278, worst 248.6 ps, on the
+                                            platform's M7 resistance
+Setup at global route (ps)                  -124.0, ``u_write_queue.north_link_valid``
+                                            into the clock gate of entry 6, whose
+                                            enable reads 384.6 ps of slew
+Hold at global route (ps)                   -18.2
+Slew pins                                   38, worst 545.9 ps on four inputs of one
+                                            net (``_72627_`` to ``_72630_``)
+==========================================  ==========================================
+
+The write queue's gate enable and the four-input net are the first things
+to read at this stage in the next pass, with the crossings judged on M7's
+extracted resistance. It was not routed in detail.
+
