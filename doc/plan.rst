@@ -741,6 +741,13 @@ rebuild of the top, and its estimate is over the top's 2.0% share. Its
 worst points are the slices' supply pins (u_slice1 on VDD, u_slice2 on VSS),
 and no longer the south band.
 
+On that grid, sign-off read VDD 2.150% and VSS 2.329% (run top-route-5).
+Besides the slices' pins, the worst points were two of the buffers that
+drive the SRAMs' clock pins, each through up to 150 um of wire and each
+4 to 5 um from the nearest M5 pair along the 18 nm rails. The tree stage
+now moves every such feed buffer along its row onto the nearest M5 pair,
+at most 6 um away.
+
 6.4 Crossing registers
 ----------------------
 
@@ -748,6 +755,11 @@ The crossing registers of section 3.4 are placed before global placement and
 fixed there. Each south register stands in the rows just below the slice
 row and its north partner in the rows just above, at the same x, so that
 the wire between them is one straight M7 run over a slice or a channel.
+The slices block M1 to M5, and the global route stage blocks M2 to M5 over
+the channels between them and the strips at the row's two ends, 2 um into
+each slice, so that a crossing has M7 alone. Without that, 105 nets ran the
+row's height on M3 or M5 in those gaps at up to 5.5 kOhm (run top-route-5).
+The obstructions are taken off before fill.
 The 275 pairs are spread evenly over the core's width, with every other
 row left free for the drivers that repair adds and for clock buffers. The
 skid registers stay beside their stream pins at the south edge, and the

@@ -556,6 +556,67 @@ for {set pass 0} {$pass < 5} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Each feed buffer drives a macro clock pin through up to 150 um of wire, so
+# it draws more current than any other cell of the top. Two of them were the
+# worst points of the static drop, each 4 to 5 um from the nearest M5 supply
+# pair along the 18 nm rails (VDD 2.150% and VSS 2.329%, run top-route-5).
+# Each is moved along its row to stand on the nearest pair, at most 6 um
+# away, which moves its arrival by a few picoseconds of wire.
+proc strap_centres {block net_name} {
+  set xs {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$wire getDY] > 10 * [$wire getDX]} {
+        lappend xs [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $xs]
+}
+proc nearest {values x} {
+  set best ""
+  foreach value $values {
+    if {$best eq "" || abs($value - $x) < abs($best - $x)} {
+      set best $value
+    }
+  }
+  return $best
+}
+set vdd_straps [strap_centres $block VDD]
+set vss_straps [strap_centres $block VSS]
+if {[llength $vdd_straps] == 0 || [llength $vss_straps] == 0} {
+  error "cts.tcl: no M5 supply straps found"
+}
+set snapped 0
+foreach entry $hung {
+  set buffer [lindex $entry 1]
+  set box    [$buffer getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set vdd    [nearest $vdd_straps $centre]
+  set vss    [nearest $vss_straps $vdd]
+  set pair   [expr {($vdd + $vss) / 2}]
+  if {abs($vdd - $vss) < 1 * $dbu && abs($pair - $centre) <= 6 * $dbu} {
+    lassign [$buffer getLocation] x y
+    $buffer setLocation [expr {$x + $pair - $centre}] $y
+    incr snapped
+  }
+}
+detailed_placement -max_displacement {500 300}
+estimate_parasitics -placement
+set on_pair 0
+foreach entry $hung {
+  set box    [[lindex $entry 1] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set vdd    [nearest $vdd_straps $centre]
+  if {abs($vdd - $centre) <= 0.5 * $dbu} {
+    incr on_pair
+  }
+}
+puts "cts.tcl: $snapped of [llength $hung] macro clock feeds moved onto an M5 supply pair, $on_pair within 0.5 um of one after legalisation"
+
 # What each macro's registers now see against the top's flops
 foreach entry $hung {
   lassign $entry pin buffer target candidates scale master

@@ -22,6 +22,18 @@ if {[llength $clashes]} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing obstructions
+# ----------------------------------------------------------------------------
+
+# The obstructions that global_route.tcl put over the slice row's gaps
+# steered the router only; they are no part of the layout or its abstract.
+set obstructions [$block getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "final.tcl: [llength $obstructions] routing obstructions removed"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -47,6 +47,43 @@ set row_low  [expr {round($slice_y * $dbu)}]
 set row_high [expr {round($crossbar_y * $dbu)}]
 puts $report [format "crossing nets %d" [llength [crossing_nets $block $row_low $row_high]]]
 
+# The slices block M1 to M5, but the plain channels between them and the
+# strips at the row's two ends do not. Routed, 105 nets ran the row's
+# height there on M3 or M5, at about 31 ohm/um on M3 against M7's 12.5, and
+# the 17 crossings over the slew limit at sign-off were among them, 4.8 to
+# 5.5 kOhm each (run top-route-5). M2 to M5 are blocked over those gaps, and
+# 2 um into each slice where its abstract leaves the edge open, so that a
+# crossing has only M7. The row's end strips hold taps and end caps only,
+# and the slices' pins stand at least 4.7 um in from their sides. final.tcl
+# takes the obstructions off again.
+set gap_layers {M2 M3 M4 M5}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "corr_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set slice_boxes [lsort -integer -index 0 $slice_boxes]
+if {[llength $slice_boxes] != 4} {
+  error "global_route.tcl: expected four slices, found [llength $slice_boxes]"
+}
+set overlap [expr {round(2.0 * $dbu)}]
+set gap_edges [list [[$block getDieArea] xMin]]
+foreach box $slice_boxes {
+  lappend gap_edges [expr {[lindex $box 0] + $overlap}] [expr {[lindex $box 1] - $overlap}]
+}
+lappend gap_edges [[$block getDieArea] xMax]
+set gaps 0
+foreach {west east} $gap_edges {
+  foreach layer_name $gap_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      $west $row_low $east $row_high
+  }
+  incr gaps
+}
+puts [format "global_route.tcl: %d gaps of the slice row closed on %s" $gaps [join $gap_layers {, }]]
+
 pin_access
 tee -file $build/5_1_grt_tool.txt -variable route_log $route_command
 
@@ -303,7 +340,6 @@ if {$total_overflow > 0} {
 # here: hold repair on global-route parasitics rerouted after every buffer
 # and had not ended after 40 minutes in the first run.
 estimate_parasitics -global_routing
-repair_design
 
 # Crossing nets are held to 80% of the slew limit at this stage, which
 # leaves the rest to detailed routing and extraction. The estimate here fell
@@ -312,12 +348,28 @@ repair_design
 # row's edge (run top-route-4). Every crossing driver is therefore given its
 # strongest cell, whatever its estimate; the report below still judges the
 # estimate against the budget.
+#
+# repair_design runs again once they and its first buffers are legalised:
+# made stronger after a single repair, 254 drivers and that repair's
+# buffers moved cells up to 36.5 um in legalisation, and nets that the
+# repair had just mended read up to 384.6 ps of slew again, one at a write
+# queue clock gate's enable (run top-route-5, section 6). Making them
+# stronger ahead of the first repair stopped the next estimate with EST-0104.
+repair_design
+
 set slew_budget [expr {0.8 * [sta::max_slew_check_limit]}]
 strengthen_drivers [crossing_nets $block $row_low $row_high] 0.0
 
 global_route -start_incremental
 detailed_placement -max_displacement {500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_repair_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement {500 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_repair2_congestion.rpt
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -217,6 +217,16 @@ puts "repair.tcl: $paired crossings of the slice row given a buffer at each edge
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 
+# One tie cell for each load, placed beside it. Synthesis leaves one TIELO
+# for every constant 0, and at global route the one that ties the slices'
+# column inputs and four port buffers spanned 240 um, at 545.9 ps of slew
+# (run top-route-5, section 6), which repair_design does not mend. The ECO
+# did this split only after routing.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 repair_design
 
