@@ -75,8 +75,9 @@ C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  An en
                 um from the west-edge scan ports, against the 500 ps       chains 8 to 11 (``scan_in_q``, ``scan_out_q``), its SI on   registers, ``func`` port budgets of
                 output budget in ``func``.                                 its D net, so that the run to the slice is a full cycle.    ``scan_in`` and ``scan_out``; scan shift
                                                                                                                                        simulation on the routed netlists
-C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  bench runs; a check at the queue is not        open
-                launch count advancing at a row boundary.                  edge t would launch (count plus a launch at t - 1).         allowed in the bench (rtl-crossing-1)
+C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  assertions ``row_within_room`` and             covered
+                launch count advancing at a row boundary.                  edge t would launch (count plus a launch at t - 1).         ``entry_free_at_landing`` in every bench run
+                                                                                                                                       (seen failing on bad inputs, rtl-assert-1)
 ====  ========  =========================================================  ==========================================================  =============================================  ========
 
 2 Status notes
@@ -140,5 +141,17 @@ instead, as before the fix, ``reset_core``, ``reset_both`` and ``reflate``
 fail (checks-3). C3 and C4 were faults of the
 plan's text only, and the RTL already behaved as the corrected text says.
 C5 is covered by the tree stage of top-route-3, which split no clock gate
-between the bands. C7 has no check at the queue, since the bench may not
-reach inside the design, and stays open (rtl-crossing-1).
+between the bands.
+
+C7 is covered by two assertions in the RTL, which every bench run checks.
+``row_within_room`` in the write launch requires n < F + 16 for every
+launched beat, with F taken in the launch cycle, and
+``entry_free_at_landing`` in the write queue requires a free entry for every
+beat that lands. Synthesis does not read them, and the synthesized top is
+the same with them as without. With the room flag's last-beat lookahead
+removed, the first assertion fails in 4 of the 12 runs, and it fails in the
+same 4 with the rule taken as n < F + 17. With nine credits and the queue's
+offer held for 32 of every 256 cycles, the second fails in 11 of the 12
+(rtl-assert-1). With nine credits and no hold, no beat of any run lands on
+a full queue, so that launch still passes every run. This weakness of the
+testbench stays listed in rtl-crossing-1 and rtl-assert-1.

@@ -56,6 +56,8 @@ top-route-5        shannon_corr    detailed route, ECO     -50.4        -51.4   
                                    off before the ECO                                                               0 violations, ECO left 4,462
 slice-route-4      corr_slice      GDS, SIGNOFF PASS       +13.8        0         +1.6         0         0          20,386 cells, committed flow of
                                                                                                                     the next pass
+rtl-assert-1       shannon_corr    RTL checks and          -            -         -            -         -          netlist unchanged, 49,494 cells
+                                   synthesis
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -131,3 +133,6 @@ before the ECO, from a run of the timing, clock, electrical, macro, drop,
 routing and LVS checks only (its WNS is the output setup of review finding
 C6, its TNS the sum of setup and output setup); its ECO stage ended with
 4,462 router violations and is not signed off.
+rtl-assert-1 adds the assertions of review finding C7 to the RTL and ran
+the function checks on it at one or two threads on one core. Its synthesis
+of the top gave the same netlist as without them.

@@ -96,4 +96,18 @@ module corr_write_launch (
     south_link_data <= in_data;
   end
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Row rule check
+  // --------------------------------------------------------------------------
+  // F is taken in the launch cycle, a cycle after the registered flag saw
+  // it. F only grows, so the rule still holds when the beat is written.
+  always @(posedge clk) begin
+    if (rst_n && launch) begin
+      row_within_room: assert (rows_ahead < 16'd16)
+        else $error("row %0d launched with %0d rows freed", beat_row, freed_rows);
+    end
+  end
+`endif
+
 endmodule

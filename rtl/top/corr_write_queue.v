@@ -240,4 +240,18 @@ module corr_write_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Landing check
+  // --------------------------------------------------------------------------
+  // An entry selected in this cycle is still valid here, so a full queue
+  // drops the beat even while it writes one out.
+  always @(posedge clk) begin
+    if (rst_n && push) begin
+      entry_free_at_landing: assert (entry_valid != {ENTRIES{1'b1}})
+        else $error("beat of row %0d, column %0d landed with all entries valid", beat_row, beat_x);
+    end
+  end
+`endif
+
 endmodule
