@@ -89,6 +89,13 @@ value, so that global route judges the crossings, and routes the crossings
 on a wider M7 rule, which lowers the wire's own delay for a driver as
 strong as a BUFx12f (review finding C1).
 
+This reading was wrong, as top-route-6 found from this run's routed DEF
+and extracted SPEF. The 4,769 ohm segment is an M3 run in a channel
+between two slices, not M7. A fit over 27,079 routed nets gives M3 31.3
+ohm per um and M7 12.5, which is the platform's figure. 105 nets ran the
+row's height on M3 or M5 in the channels and the row's end strips, and the
+crossings over the limit were among them. Neither change above is made.
+
 3 ECO stage
 ===========
 
