@@ -70,6 +70,22 @@ foreach index {0 1 2} {
     [expr {double([$east_box xMin] - [$west_box xMax]) / $dbu}]]
 }
 
+# So do the strips between the row's ends and the die's edges. Global route
+# closes every gap of the row on M2 to M5 so that crossings take M7, and
+# the cells that the placer had put in these strips then had their pins
+# under that obstruction (56 shorts that detailed routing could not clear,
+# run top-route-6).
+set core      [$block getCoreArea]
+set west_box  [[$block findInst [dict get $slices 0]] getBBox]
+set east_box  [[$block findInst [dict get $slices 3]] getBBox]
+odb::dbBlockage_create $block \
+  [$core xMin] [$west_box yMin] [$west_box xMin] [$west_box yMax]
+odb::dbBlockage_create $block \
+  [$east_box xMax] [$east_box yMin] [$core xMax] [$east_box yMax]
+puts [format "macros.tcl: row end strips plain, %.3f and %.3f um wide" \
+  [expr {double([$west_box xMin] - [$core xMin]) / $dbu}] \
+  [expr {double([$core xMax] - [$east_box xMax]) / $dbu}]]
+
 # ----------------------------------------------------------------------------
 # Bank rows
 # ----------------------------------------------------------------------------
