@@ -59,7 +59,11 @@ if {$failed} {
   }
   set pin_name [lindex $found end]
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  # The database keeps the escaped brackets of the router's name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco_route.tcl: no cell $inst_name for DRT-1231"
   }
