@@ -55,10 +55,10 @@ S3    high      A frame could start between two AXI writes of its          Confi
                 configuration, or on reset values.                         and a frame starts only with a committed set.
 S4    high      A write accepted at the ``axi_clk`` edge after the core    The registered reset reaches the AXI slave first, and the   ``reset_core`` (write at the edge after the    covered
                 reset asserted was answered OKAY and never acted.          core logic's reset follows three cycles later.              reset asserts)
-C1    medium    A flop driving the 152 um crossing through the wide M7     Crossing registers are SDFHx4, crossing nets keep the       top-route-3 global route, every crossing net   open
-                rule reaches 444 ps of slew at SS (363 ps at minimum       minimum width, and the global route stage gives any         under 256 ps at SS
-                width). The wide rule adds more capacitance than it        crossing driver over 80% of the limit its strongest cell.
-                removes resistance for any driver weaker than a BUFx12f.
+C1    medium    A flop driving the 152 um crossing through the wide M7     Crossing registers are SDFHx4, crossing nets keep the       top-route-6, every crossing net under 256 ps   covered
+                rule reaches 444 ps of slew at SS (363 ps at minimum       minimum width, and the global route stage gives any         at SS at global route and at most 147.7 ps
+                width). The wide rule adds more capacitance than it        crossing driver over 80% of the limit its strongest cell.   on sign-off's SS parasitics once routed
+                removes resistance for any driver weaker than a BUFx12f.   M2 to M5 are blocked over the row's gaps.
 C2    medium    ``tgt_ready`` was loaded at k + 2 and high until k + 3,    The skids' ready flops are held low from the first delay    ``reset_core`` and ``reset_both`` bench runs:  covered
                 the edge that resets the skid, so a beat completed its     flop, one cycle before the skid's reset.                    both readies low at the skids' reset edge
                 handshake on the edge that reset the register behind it.                                                               (seen failing on the old timing, checks-3)
@@ -110,17 +110,18 @@ path is +4.7 ps. The slice is now rebuilt with a minimum input budget of -20 ps
 a miss until flat timing passes on the rebuilt top, which has not yet been
 run.
 
-C1 stays open. On the top routed again with every crossing driver made
-strongest (top-route-5), 17 crossings behind a BUFx12f read 354 to 435 ps
-of slew at SS after the ECO's repair, against the 320 ps limit. The
-extraction gives the M7 run over the row 32.2 ohm per um, where the
-platform's figure that global route and the repairs use is 12.5, so global
-route estimated the crossings at about 40% of their resistance and passed
-them (worst 281.0 ps). The fix set the wider M7 rule aside because it adds
-more capacitance than it removes resistance behind a driver weaker than a
-BUFx12f; these drivers are BUFx12f, and the wire's own delay limits them.
-The next run sets M7's resistance to the extraction's value and routes the
-crossings on a wider M7 rule; neither is yet in the flow.
+C1 is covered by top-route-6. On the top routed again with every crossing
+driver made strongest (top-route-5), 17 crossings behind a BUFx12f read
+354 to 435 ps of slew at SS after the ECO's repair, against the 320 ps
+limit. Its record first read them as M7 at 32.2 ohm per um. A fit of every
+routed net's extracted resistance to its wire by layer shows M7 at the
+platform's 12.5 ohm per um and M3 at 31.3, and those crossings ran on M3
+in the channels between the slices and at the row's ends. The global
+route stage now blocks M2 to M5 over those gaps. In top-route-6 no M3 or
+M5 segment spans the row, every crossing is under 256 ps at global route
+(worst 133.6 ps), and the worst crossing reads 147.7 ps at SS on
+sign-off's parasitics of the routed database, read by the flow's crossing
+procedures. The wider M7 rule is not needed.
 
 C6: fix built, covering run pending. In top-route-4 the path from
 ``u_slice3``'s ``scan_out[1]`` to the ``scan_out[11]`` port missed its
@@ -130,8 +131,11 @@ port reference's clock came 100 ps earlier than at global route.
 The input paths from ``scan_in[11]`` and ``scan_in[10]`` into the slices
 met their budget by 24.5 and 47.3 ps. Each end of chains 8 to 11 now has
 an end register beside its west pin (plan sections 4.5 and 6.5). The top
-has been synthesized with them and its stitch stage run (scan-ends-1), but
-no routed top with them has been built or signed off.
+has been synthesized with them and its stitch stage run (scan-ends-1). On
+the routed top of top-route-6 before its ECO, sign-off passes every output
+budget, ``scan_out[11]`` included, in ``func`` at every corner. The scan
+shift simulation of the routed netlists has not been run on that top, so
+C6 stays open.
 
 C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
 ``ref_ready`` are low at the edge that resets the stream skids, three edges

@@ -58,6 +58,9 @@ slice-route-4      corr_slice      GDS, SIGNOFF PASS       +13.8        0       
                                                                                                                     the next pass
 rtl-assert-1       shannon_corr    RTL checks and          -            -         -            -         -          netlist unchanged, 49,494 cells
                                    synthesis
+top-route-6        shannon_corr    detailed route; sign-   -24.5        -98.9     -72.9        8         -          58,305 cells at global route,
+                                   off before the ECO                                                               1,913 hold buffers; routed with
+                                                                                                                    0 violations, ECO not ended
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -136,3 +139,7 @@ C6, its TNS the sum of setup and output setup); its ECO stage ended with
 rtl-assert-1 adds the assertions of review finding C7 to the RTL and ran
 the function checks on it at one or two threads on one core. Its synthesis
 of the top gave the same netlist as without them.
+top-route-6's slack is sign-off's on its routed database before the ECO,
+from a run of the timing, clock, electrical and drop checks only (its TNS
+is the sum of its setup misses at SS); its drop passes. Its ECO's route had
+not ended when the record was written.
