@@ -164,9 +164,17 @@ The first session of the ECO's route stopped on DRT-1231 at
 as the stage allows for. The retry found no cell of that name, since the
 database keeps the router's escaped brackets and the retry took them out,
 so no retry list was written and the stage failed. Commit 7765361 looks the
-name up as the router gives it. The next session, started with that pin's
-net on the retry list, had not ended when this record was written, so no
-repaired database is part of it.
+name up as the router gives it.
+
+The second session started from the repaired database with that pin's net
+on the retry list. It passed the first stop, ended its first pass with
+29,467 violations after 27 minutes and its second with 2,272 after 25 more,
+and stopped on DRT-1231 two minutes into its third, at
+``u_line_store.pair[3].u_bank.read_data[192]$_DFF_P_/SI``. The retry added
+that pin's net, and a third session started from the repaired database
+again. Each session routes the 507 and 7,501 nets of section 7 from the
+start, so each stop costs up to an hour. The third session had not ended
+when this record was last written, and no repaired database is part of it.
 
 8 Not run
 =========

@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route6.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the committed flow's slice, with its supply pins every 2.7 um and a stitch that ends no chain on a port's register, also gives SIGNOFF PASS (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%). `shannon_corr` was rebuilt on slice-route-4 with every crossing of the slice row held to M7 and routed in detail with no violation (run top-route-6, commit e90f5ed's flow). Sign-off of its routed database before the ECO passes the static drop (VDD 1.423%, VSS 1.383%, against 2.0%), port register skew at every corner and every output budget, `scan_out[11]` of review finding C6 included, and the crossings read at most 147.7 ps of slew. It misses clock slew (152.0 ps at TT on long leaves and SRAM clock feeds), hold and setup before the ECO's repair, and slew on pins that the ECO's repair clears on its estimate; every miss has its row in `signoff/pending`. The ECO's route stopped once on DRT-1231, whose retry is mended, and no repaired top is signed off yet. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the committed flow's slice, with its supply pins every 2.7 um and a stitch that ends no chain on a port's register, also gives SIGNOFF PASS (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%). `shannon_corr` was rebuilt on slice-route-4 with every crossing of the slice row held to M7 and routed in detail with no violation (run top-route-6, commit e90f5ed's flow). Sign-off of its routed database before the ECO passes the static drop (VDD 1.423%, VSS 1.383%, against 2.0%), port register skew at every corner and every output budget, `scan_out[11]` of review finding C6 included, and the crossings read at most 147.7 ps of slew. It misses clock slew (152.0 ps at TT on long leaves and SRAM clock feeds), hold and setup before the ECO's repair, and slew on pins that the ECO's repair clears on its estimate; every miss has its row in `signoff/pending`. The ECO's route stopped twice on DRT-1231, each time up to an hour into a session that routes its 8,000 changed and neighbouring nets from the start, and no repaired top is signed off yet. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
 
 ## Targets and results
 
