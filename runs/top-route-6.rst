@@ -146,7 +146,8 @@ edge, whose pairs stand evenly over the core's width. Bank 7's gated tree,
 the worst in top-route-5, now reads at most 95.7 ps at SS on one level-1
 net. The SRAM feed buffers stand at their tree net's driver, so the feed's
 whole wire hangs on one BUFx12f. Splitting the long leaves and a second
-buffer near each SRAM clock pin are the next changes. Neither is built.
+buffer near each SRAM clock pin were tried (section 8), and neither is in
+the flow.
 
 7 ECO stage
 ===========
@@ -176,7 +177,38 @@ again. Each session routes the 507 and 7,501 nets of section 7 from the
 start, so each stop costs up to an hour. The third session had not ended
 when this record was last written, and no repaired database is part of it.
 
-8 Not run
+8 Trials for the clock slew
+===========================
+
+Two changes to the tree stage were tried in a scratch build from this
+run's placed database through the tree and global route, at five threads.
+Neither is in the flow. The first halves every leaf whose registers span
+more than 50 um in x and y together until each part spans less, with a
+copy of the leaf buffer on the same input net at each part's centre, and
+ends each SRAM's clock feed in a second BUFx12f beside its clock pin. The
+second is the leaf split alone. Their figures against this run's are
+listed below, on the global route's estimate.
+
+=============================  ==============  ===============  ===============
+Figure                         This run        Split and feeds  Split alone
+=============================  ==============  ===============  ===============
+Leaf buffers added             0               159              159
+Hold buffers after the tree    1,387           3,030            2,863
+Setup (ps)                     -16.7           -34.4            -33.0
+Hold (ps)                      -16.6           -14.0            -41.5
+Slew pins                      3               4                4
+Overflow                       8               9                8
+=============================  ==============  ===============  ===============
+
+With the feeds, the four slew pins are the D pins of SRAM read data
+registers of banks 4 and 7, at up to 685.7 ps. With the split alone, the
+worst is 383.2 ps at the input of ``clkbuf_leaf_35_clk_south``: the copies
+hang on the leaf's own input net, which then runs the length of the row.
+The split needs buffers of its own between the copies and that net, or
+clusters formed by the tree builder, and the tree's balance then has to
+be checked against the hold buffers it adds.
+
+9 Not run
 =========
 
 Not run on this top: the ECO's result, a full sign-off, DRC, flat timing,
