@@ -173,9 +173,14 @@ on the retry list. It passed the first stop, ended its first pass with
 and stopped on DRT-1231 two minutes into its third, at
 ``u_line_store.pair[3].u_bank.read_data[192]$_DFF_P_/SI``. The retry added
 that pin's net, and a third session started from the repaired database
-again. Each session routes the 507 and 7,501 nets of section 7 from the
-start, so each stop costs up to an hour. The third session had not ended
-when this record was last written, and no repaired database is part of it.
+again. It ended its first two passes with 29,474 and 2,274 violations and
+stopped on DRT-1231 five minutes into its third, at
+``u_collector.fill[2].pixel[1].costs[104]$_DFF_P_/SE``, a third pin. Each
+session routes the 507 and 7,501 nets of section 7 from the start, so each
+stop costs about an hour, and a new pin stops each session. The fourth
+session was stopped, and no repaired database is part of this record. The
+stage needs the pins that have no access point found before it routes, or
+a route that keeps what the stopped session had done. Neither is built.
 
 8 Trials for the clock slew
 ===========================

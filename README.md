@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route6.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the committed flow's slice, with its supply pins every 2.7 um and a stitch that ends no chain on a port's register, also gives SIGNOFF PASS (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%). `shannon_corr` was rebuilt on slice-route-4 with every crossing of the slice row held to M7 and routed in detail with no violation (run top-route-6, commit e90f5ed's flow). Sign-off of its routed database before the ECO passes the static drop (VDD 1.423%, VSS 1.383%, against 2.0%), port register skew at every corner and every output budget, `scan_out[11]` of review finding C6 included, and the crossings read at most 147.7 ps of slew. It misses clock slew (152.0 ps at TT on long leaves and SRAM clock feeds), hold and setup before the ECO's repair, and slew on pins that the ECO's repair clears on its estimate; every miss has its row in `signoff/pending`. The ECO's route stopped twice on DRT-1231, each time up to an hour into a session that routes its 8,000 changed and neighbouring nets from the start, and no repaired top is signed off yet. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (run slice-route-2, 28 checks), and the committed flow's slice, with its supply pins every 2.7 um and a stitch that ends no chain on a port's register, also gives SIGNOFF PASS (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%). `shannon_corr` was rebuilt on slice-route-4 with every crossing of the slice row held to M7 and routed in detail with no violation (run top-route-6, commit e90f5ed's flow). Sign-off of its routed database before the ECO passes the static drop (VDD 1.423%, VSS 1.383%, against 2.0%), port register skew at every corner and every output budget, `scan_out[11]` of review finding C6 included, and the crossings read at most 147.7 ps of slew. It misses clock slew (152.0 ps at TT on long leaves and SRAM clock feeds), hold and setup before the ECO's repair, and slew on pins that the ECO's repair clears on its estimate; every miss has its row in `signoff/pending`. The ECO's route stopped three times on DRT-1231, each time at a new pin and up to an hour into a session that routes its 8,000 changed and neighbouring nets from the start, so no repaired top is signed off yet. The last sign-off of a top after an ECO is still run top-route-2 (commit d667399).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Open, each with its row in `signoff/pending`: the ECO of top-route-6, its route 
 
 **RTL freeze.** The RTL is frozen from this pass on (run top-route-2, recorded in `runs/table.rst`): a change to `rtl/` now needs a reason from a report, a review finding or a failing test, recorded in `runs/` with the lines that call for it. Two changes have been made under that rule: the slice-row crossings and the slices' scan chains (run rtl-crossing-1, from top-route-2's sign-off lines) and the stream readies in reset (review finding C2). Coverage at both levels runs in CI (`make ci`).
 
-Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the incremental ECO's detailed route still visits the whole die in its first pass, so it was not shown to be shorter than a full reroute (top-eco-1); a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
+Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the incremental ECO's detailed route still visits the whole die in its first pass, so it was not shown to be shorter than a full reroute (top-eco-1); a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the ECO's route in sessions of its own stops on DRT-1231 at a new pin in each session, about an hour in, and each session starts again from the repaired database (top-route-6); the crossing register pairs stand evenly over the core's width, not beside their logic, so some drive 100 um to it (top-route-6); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
 
 ## Tools
 
