@@ -158,4 +158,8 @@ same 4 with the rule taken as n < F + 17. With nine credits and the queue's
 offer held for 32 of every 256 cycles, the second fails in 11 of the 12
 (rtl-assert-1). With nine credits and no hold, no beat of any run lands on
 a full queue, so that launch still passes every run. This weakness of the
-testbench stays listed in rtl-crossing-1 and rtl-assert-1.
+testbench stays listed in rtl-crossing-1 and rtl-assert-1. Both assertions
+judged the state before the first reset in the slice's gate-level runs that
+start every register at ones, and failed all 24 of them. They now start at
+the module's first reset, and the gate-level runs pass; each still fails on
+a bad input (rtl-assert-2).

@@ -61,6 +61,8 @@ rtl-assert-1       shannon_corr    RTL checks and          -            -       
 top-route-6        shannon_corr    detailed route; sign-   -24.5        -98.9     -72.9        8         -          58,305 cells at global route,
                                    off before the ECO                                                               1,913 hold buffers; routed with
                                                                                                                     0 violations, ECO not ended
+rtl-assert-2       both            RTL checks, slice       -            -         -            -         -          netlist unchanged; slice SIGNOFF
+                                   gate-level runs                                                                  PASS (29 checks)
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -139,6 +141,8 @@ C6, its TNS the sum of setup and output setup); its ECO stage ended with
 rtl-assert-1 adds the assertions of review finding C7 to the RTL and ran
 the function checks on it at one or two threads on one core. Its synthesis
 of the top gave the same netlist as without them.
+rtl-assert-2 makes those assertions start at the module's first reset, after
+they failed the slice's gate-level runs that start every register at ones.
 top-route-6's slack is sign-off's on its routed database before the ECO,
 from a run of the timing, clock, electrical and drop checks only (its TNS
 is the sum of its setup misses at SS); its drop passes. Its ECO's route had

@@ -100,10 +100,20 @@ module corr_write_launch (
   // --------------------------------------------------------------------------
   // Row rule check
   // --------------------------------------------------------------------------
+  // The check starts at the module's first reset. In a run whose registers
+  // start at ones, the reset synchroniser reads released before the reset
+  // arrives (slice gate-level simulation, run rtl-assert-2).
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // F is taken in the launch cycle, a cycle after the registered flag saw
   // it. F only grows, so the rule still holds when the beat is written.
   always @(posedge clk) begin
-    if (rst_n && launch) begin
+    if (reset_seen && rst_n && launch) begin
       row_within_room: assert (rows_ahead < 16'd16)
         else $error("row %0d launched with %0d rows freed", beat_row, freed_rows);
     end

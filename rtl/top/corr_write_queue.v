@@ -244,10 +244,20 @@ module corr_write_queue (
   // --------------------------------------------------------------------------
   // Landing check
   // --------------------------------------------------------------------------
+  // The check starts at the module's first reset. In a run whose registers
+  // start at ones, the reset synchroniser reads released before the reset
+  // arrives (slice gate-level simulation, run rtl-assert-2).
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // An entry selected in this cycle is still valid here, so a full queue
   // drops the beat even while it writes one out.
   always @(posedge clk) begin
-    if (rst_n && push) begin
+    if (reset_seen && rst_n && push) begin
       entry_free_at_landing: assert (entry_valid != {ENTRIES{1'b1}})
         else $error("beat of row %0d, column %0d landed with all entries valid", beat_row, beat_x);
     end
