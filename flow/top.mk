@@ -91,18 +91,11 @@ $(TOP_BUILD)/5_3_eco_repaired.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_e
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
 
-# The nets without wires routed, in up to five sessions: a stop on DRT-1231
-# adds its pin's net to the retry list, which the next session takes up
+# Every signal net routed again on the guides
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco_repaired.odb flow/top/eco_route.tcl
-	rm -f $(TOP_BUILD)/5_3_eco_retry.txt $@
-	for attempt in 1 2 3 4 5; do \
-	  TOP_BUILD=$(TOP_BUILD) TOP_IN=$< TOP_OUT=$@ TOP_RETRY=$(TOP_BUILD)/5_3_eco_retry.txt \
-	  TOP_ROUTE_LOG=$(TOP_BUILD)/5_3_eco_route_$$attempt.txt \
-	    taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
-	    -log $(TOP_BUILD)/5_3_eco_route_$$attempt.log flow/top/eco_route.tcl && break; \
-	  test "$$(cat $(TOP_BUILD)/5_3_eco_retry.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
-	done; \
-	test -f $@
+	TOP_BUILD=$(TOP_BUILD) TOP_IN=$< TOP_OUT=$@ \
+	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
+	  -log $(TOP_BUILD)/5_3_eco_route.log flow/top/eco_route.tcl
 
 # The repaired database's parasitics and timing, for the stage's record
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/top/extract.tcl $(TOP_TIMING)

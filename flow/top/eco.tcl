@@ -159,66 +159,22 @@ foreach name [dict keys $connections] {
 }
 puts "eco.tcl: $taken_up nets lost their wires to the incremental global route"
 
-set rerouted 0
-set kept     0
+# Nets whose pins changed or whose cells are new, resized or moved, for the
+# stage's record. The detailed route that follows (eco_route.tcl) routes
+# every signal net again on the guides.
+set changed 0
+set kept    0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[net_changed $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net getWire] eq "NULL" || [net_changed $net]} {
+    incr changed
   } else {
     incr kept
   }
 }
-puts "eco.tcl: $rerouted nets to route again, $kept keep their wires"
-
-# The router stopped on DRT-1231 at pins of untouched flops beside new
-# cells (an SE pin in the first pass and an SI pin in the third, run
-# top-route-5), each on a net that kept its wires, and went past the same
-# pin once that net was routed again. So every net of a cell within a
-# micron of a new or changed cell, in its row and the rows above and below,
-# is routed again from the start.
-set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set rows   {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max neighbour
-      if {$x_max < [$box xMin] - $margin || $x_min > [$box xMax] + $margin} {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr neighbour_nets
-      }
-    }
-  }
-}
-puts "eco.tcl: $neighbour_nets nets of neighbouring cells to route again"
+puts "eco.tcl: $changed nets changed by the repair, $kept unchanged"
 
 global_route -end_incremental -allow_congestion
 global_connect
