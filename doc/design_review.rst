@@ -71,10 +71,10 @@ C4    low       The plan named the entry flop as the reset that makes the  Plan 
 C5    low       The clock trunk crosses the row, and a clock gate split    The trunk is listed with its cells; the tree stage reports  top-route-3 clock tree stage (0 gates split)   covered
                 between the bands would carry an enable across the row     every split gate, and the new RTL leaves no gate with
                 without a register.                                        registers on both sides.
-C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  An end register of the top beside each west scan pin of     sign-off of the top rebuilt with the end       open
-                um from the west-edge scan ports, against the 500 ps       chains 8 to 11 (``scan_in_q``, ``scan_out_q``), its SI on   registers, ``func`` port budgets of
-                output budget in ``func``.                                 its D net, so that the run to the slice is a full cycle.    ``scan_in`` and ``scan_out``; scan shift
-                                                                                                                                       simulation on the routed netlists
+C6    low       Chains 8 to 11 end on a slice's ``scan_out[1]`` up to 330  An end register of the top beside each west scan pin of     sign-off of the repaired top, ``func`` port    covered
+                um from the west-edge scan ports, against the 500 ps       chains 8 to 11 (``scan_in_q``, ``scan_out_q``), its SI on   budgets of ``scan_in`` and ``scan_out``; scan
+                output budget in ``func``.                                 its D net, so that the run to the slice is a full cycle.    shift simulation on the routed netlists
+                                                                                                                                       (top-route-7)
 C7    low       The room flag's argument covered F arriving late, not the  The flag registered at t - 1 is computed for the beat that  assertions ``row_within_room`` and             covered
                 launch count advancing at a row boundary.                  edge t would launch (count plus a launch at t - 1).         ``entry_free_at_landing`` in every bench run
                                                                                                                                        (seen failing on bad inputs, rtl-assert-1)
@@ -123,7 +123,7 @@ M5 segment spans the row, every crossing is under 256 ps at global route
 sign-off's parasitics of the routed database, read by the flow's crossing
 procedures. The wider M7 rule is not needed.
 
-C6: fix built, covering run pending. In top-route-4 the path from
+C6: fixed and covered. In top-route-4 the path from
 ``u_slice3``'s ``scan_out[1]`` to the ``scan_out[11]`` port missed its
 500 ps budget by 33.5 ps at SS, and the ECO's repair could not recover it;
 in top-route-5 the miss was 75.2 ps with extracted parasitics, since the
@@ -133,9 +133,11 @@ met their budget by 24.5 and 47.3 ps. Each end of chains 8 to 11 now has
 an end register beside its west pin (plan sections 4.5 and 6.5). The top
 has been synthesized with them and its stitch stage run (scan-ends-1). On
 the routed top of top-route-6 before its ECO, sign-off passes every output
-budget, ``scan_out[11]`` included, in ``func`` at every corner. The scan
-shift simulation of the routed netlists has not been run on that top, so
-C6 stays open.
+budget, ``scan_out[11]`` included, in ``func`` at every corner. After its
+ECO (top-route-7), sign-off passes every output budget again, with output
+setup +100.9 ps at worst, and the scan shift simulation of the routed
+netlists passes through chains 8 to 11 (2,267 flops each, end registers
+included) and every other chain, so C6 is covered.
 
 C2 is fixed in the RTL, and the bench now checks that ``tgt_ready`` and
 ``ref_ready`` are low at the edge that resets the stream skids, three edges
