@@ -177,12 +177,16 @@ The first trial holds leaf clusters to 8 registers, the second to a
 diameter of 25 um, each with the other setting as in the flow (16 and
 50 um). The fourth row gives the longest span of the 15 worst leaves.
 In both, a leaf still strings registers along the crossing
-register rows over 158 um: eight of ``u_write_launch.launch_clk``'s
-registers there span 157.9 um in the smaller clusters, since the pairs of
-every crossing bus stand evenly over the core's width and a bus's
-registers lie about 20 um apart. Neither is in the flow. Placing each
-crossing bus's pairs together, or giving the crossing register rows a
-clock trunk of their own, remains to be tried.
+register rows over 158 um, so neither is in the flow. The registers of a
+crossing bus stand in bit order, 3.5 um apart, along every other row above
+the slice row's south edge. This top's ``clknet_leaf_15_u_write_launch.launch_clk``
+holds bits 130 to 136 of ``link_data`` at x = 141.3 to 162.4 um and bits 183
+to 191 at x = 4.4 to 32.5 um in the next row used, 0.54 um above: the tree
+builder joined two runs of adjacent bits 110 um apart into one leaf, where
+16 adjacent bits would span about 53 um. A next step is to give each run
+of 16 adjacent crossing registers a leaf buffer of its own before the tree
+is built, with the tree built above those buffers, as the south registers'
+buffer is.
 
 7 Not run or open
 =================
