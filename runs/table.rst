@@ -64,8 +64,8 @@ top-route-6        shannon_corr    detailed route; sign-   -24.5        -98.9   
 rtl-assert-2       both            RTL checks, slice       -            -         -            -         -          netlist unchanged; slice SIGNOFF
                                    gate-level runs                                                                  PASS (29 checks)
 top-route-7        shannon_corr    ECO routed; full sign-  +10.4        0         +3.9         8         0          60,886 cells placed, 3,669 hold
-                                   off, SIGNOFF FAIL on    (flat        (-)       (flat +1.9)  (before   (238 win-  buffers; 1,134,924 um, 0 router
-                                   the slack row only      +10.4)                              the ECO)  dows)      violations; open: clock slew,
+                                   off, SIGNOFF OPEN       (flat        (-)       (flat +1.9)  (before   (238 win-  buffers; 1,134,924 um, 0 router
+                                   (28 passed)             +10.4)                              the ECO)  dows)      violations; open: clock slew,
                                                                                                                     2 slew pins
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
@@ -148,8 +148,8 @@ of the top gave the same netlist as without them.
 rtl-assert-2 makes those assertions start at the module's first reset, after
 they failed the slice's gate-level runs that start every register at ones.
 top-route-7's slack is sign-off's on the repaired top from a full run;
-its verdict was FAIL only because the slack check's pending row was no
-longer needed, and the row is removed. Its ECO ran at ten threads and the
+that run's verdict was FAIL only because the slack check's pending row was
+no longer needed, and a second full run without the row gave OPEN. Its ECO ran at ten threads and the
 ECO's route at eleven.
 top-route-6's slack is sign-off's on its routed database before the ECO,
 from a run of the timing, clock, electrical and drop checks only (its TNS

@@ -104,10 +104,11 @@ the flow's extraction before the ECO, within the 320 ps signal limit.
 
 A run of the slack, clocks and electrical checks alone with the new
 pending file (``--only``, its own output folder) passed slack, 36 of 36
-items, and left clocks and electrical open on their rows: ``SIGNOFF PARTIAL
-shannon_corr (not signed off): 1 passed; open: clocks, electrical``. With
-the other 23 checks as they passed in the full run, a full run of this
-database would read SIGNOFF OPEN; that run has not been made.
+items, and left clocks and electrical open on their rows. A second full
+run with the new pending file, at seven threads and without ``--record``,
+then ended ``SIGNOFF OPEN shannon_corr (not signed off): 28 passed; open:
+clocks, electrical``, its record check passing on the recorded figures
+(15 of 15) and its DRC again with no judged marker.
 
 4 Project checks
 ================
@@ -187,6 +188,18 @@ builder joined two runs of adjacent bits 110 um apart into one leaf, where
 of 16 adjacent crossing registers a leaf buffer of its own before the tree
 is built, with the tree built above those buffers, as the south registers'
 buffer is.
+
+That step was tried as a third trial, at eight threads through global
+route: 40 runs of up to 16 adjacent crossing registers, each on a BUFx8 at
+its centre, fed from the run's own clock net. No crossing register leaf is
+then among the worst, but the worst register clock pin reads 256.3 ps on
+``clknet_leaf_24_clk_regs`` (16 registers over 81.4 um), 253 pins read over
+55 ps, a south band leaf still spans 168.9 um, and the hold buffers after
+the tree rise to 6,306, with setup -66.5 ps, hold -50.3 ps and 32
+overflows at global route. The run buffers put a stage ahead of the
+crossing registers that the tree does not balance against the rest, so
+this form is not in the flow either; the run buffers need the tree's
+balance, or the runs need to become the tree builder's own clusters.
 
 7 Not run or open
 =================

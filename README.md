@@ -4,7 +4,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 ![shannon_corr routed](runs/shannon_corr_route7.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%; run again in rtl-assert-2). `shannon_corr`, rebuilt on that slice with every crossing of the slice row held to M7 (run top-route-6), was repaired by its ECO and routed again with no violation, and its full sign-off run (top-route-7, flow of commit 119b5bb) passes 26 checks: setup +10.4 ps at SS and hold +3.9 ps at FF in both modes, every output budget (`scan_out[11]` of review finding C6 included), static drop (VDD 1.423%, VSS 1.424%, against 2.0%), port register skew at every corner, DRC on sign-off's 238 windows, LVS, routing, equivalence to the RTL and gate-level runs. Flat timing across both levels passes in `func` and `shift` at SS and FF (setup +10.4 ps, hold +1.9 ps), and so does every project check, the scan shift of all 14 chains on the routed netlists included. Two checks stay open, each with its row in `signoff/pending`: clock slew (152.4 ps at TT against 60 ps, on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows) and slew on two pins at SS (325.3 and 320.5 ps against 320 ps). The full run's verdict was SIGNOFF FAIL only because the slack check's pending row was no longer needed; with the row removed, a run of the slack, clocks and electrical checks passes slack and leaves the other two open (SIGNOFF PARTIAL, as `--only` gives), and a full run with the new pending file has not been made.
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%; run again in rtl-assert-2). `shannon_corr`, rebuilt on that slice with every crossing of the slice row held to M7 (run top-route-6), was repaired by its ECO and routed again with no violation, and its full sign-off run (top-route-7, flow of commit 119b5bb) passes 26 checks and the slack check: setup +10.4 ps at SS and hold +3.9 ps at FF in both modes, every output budget (`scan_out[11]` of review finding C6 included), static drop (VDD 1.423%, VSS 1.424%, against 2.0%), port register skew at every corner, DRC on sign-off's 238 windows, LVS, routing, equivalence to the RTL and gate-level runs. Flat timing across both levels passes in `func` and `shift` at SS and FF (setup +10.4 ps, hold +1.9 ps), and so does every project check, the scan shift of all 14 chains on the routed netlists included. Two checks stay open, each with its row in `signoff/pending`: clock slew (152.4 ps at TT against 60 ps, on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows) and slew on two pins at SS (325.3 and 320.5 ps against 320 ps). The first full run's verdict was SIGNOFF FAIL only because the slack check's pending row was no longer needed; with the row removed, a second full run gives SIGNOFF OPEN (28 checks passed, clocks and electrical open).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Closure work in progress, each part recorded in `runs/`: every crossing of the s
 
 Built and run through layout in top-route-6: an end register beside each west scan pin of chains 8 to 11, with which every output budget passes (review finding C6, scan-ends-1); the slice's supply pins every 2.7 um and the SRAM clock feed buffers on M5 supply pairs, with which the static drop passes; M2 to M5 blocked over the slice row's channels and end strips, so that every crossing runs on M7 (review finding C1: the crossings over the limit in top-route-5 ran on M3 in the channels, not on M7 as its record first read); and the write path's assertions of review finding C7 (rtl-assert-1), which leave the netlist unchanged and start at the module's first reset (rtl-assert-2). The ECO of that top, routed again in full, is signed off in top-route-7, with flat timing and every project check passing.
 
-Open, each with its row in `signoff/pending`: clock slew on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows (152.4 ps at TT; cutting them in the ECO, or smaller leaf clusters at the tree stage, did not cure it, top-route-7) and two signal slew pins at SS. Release 1.0 waits for those and for a clean-checkout `make signoff`.
+Open, each with its row in `signoff/pending`: clock slew on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows (152.4 ps at TT; cutting them in the ECO, smaller leaf clusters at the tree stage, or a buffer for each run of adjacent crossing registers did not cure it without tripling the hold buffers or more, top-route-7) and two signal slew pins at SS. Release 1.0 waits for those and for a clean-checkout `make signoff`.
 
 **RTL freeze.** The RTL is frozen from this pass on (run top-route-2, recorded in `runs/table.rst`): a change to `rtl/` now needs a reason from a report, a review finding or a failing test, recorded in `runs/` with the lines that call for it. Changes made under that rule: the slice-row crossings and the slices' scan chains (run rtl-crossing-1, from top-route-2's sign-off lines), the stream readies in reset (review finding C2), and two assertions outside synthesis with their reset guard (review finding C7, rtl-assert-1 and rtl-assert-2, from the slice's failing gate-level runs), which leave the netlist unchanged. Coverage at both levels runs in CI (`make ci`).
 
