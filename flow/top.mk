@@ -86,7 +86,8 @@ $(TOP_BUILD)/5_3_eco_before.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tc
 	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_extract.log flow/top/extract.tcl
 
 # Repair on those parasitics, with the changed nets' wires taken up
-$(TOP_BUILD)/5_3_eco_repaired.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_3_eco_repaired.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl \
+                                    flow/top/leaves.tcl flow/top/spef_merge.py $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ TOP_SPEF=$(TOP_BUILD)/5_3_eco_before.spef \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl

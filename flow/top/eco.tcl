@@ -37,7 +37,35 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Register clock pins over the leaves' limit at the slow corner
+proc report_leaf_slew {label} {
+  global block
+  set over  0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 50.0} {
+        incr over
+      }
+    }
+  }
+  puts [format "eco.tcl: %s: register clock pins %.1f ps at worst (slow), %d over 50 ps" $label $worst $over]
+}
+
 report_state "before repair"
+report_leaf_slew "before repair"
 
 # ----------------------------------------------------------------------------
 # Cells and connections before repair
@@ -74,21 +102,60 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Long leaves are formed again by place (leaves.tcl), and the new leaf nets
+# and the nets above them are routed before the estimate
+source flow/top/leaves.tcl
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+
 # The resizer estimates each net it changes from its parasitics source. With
 # the extracted file alone it had none, gave the new nets no wire (EST-0027)
 # and judged its own repair met, while the rerouted database read setup
 # -53.6 ps on a BUFx2 it had put on a 28.6 fF wire (run top-route-2). The
 # incremental global route is made the source here, and the extracted
 # parasitics are read again over its estimate for the nets left alone.
-estimate_parasitics -global_routing
+#
+# Reading the extracted file drops the estimate of every net that it lacks,
+# and new clock nets then read 15 ps of slew with no wire at all
+# (top-route-7, section 5). The estimate of the nets that leaves.tcl made is
+# therefore written out and appended to a copy of the extracted file, which
+# is read in its place.
+set estimate $build/5_3_eco_estimate.spef
+set names    $build/5_3_eco_clock_nets.txt
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_SPEF)
+  file delete -force $build/5_3_eco_estimate_$corner.spef $build/5_3_eco_merged_$corner.spef
 }
+estimate_parasitics -global_routing -spef_file $estimate
+set leaf_changed [concat $leaf_nets $leaf_parents]
+if {[llength $leaf_changed] > 0} {
+  set channel [open $names w]
+  puts $channel [join $leaf_changed "\n"]
+  close $channel
+}
+# The estimate is written a file a corner, named after it
+foreach corner {slow fast} {
+  set parasitics $::env(TOP_SPEF)
+  if {[llength $leaf_changed] > 0} {
+    set corner_estimate $build/5_3_eco_estimate_$corner.spef
+    if {![file exists $corner_estimate]} {
+      error "eco.tcl: estimate_parasitics wrote no $corner_estimate"
+    }
+    set parasitics $build/5_3_eco_merged_$corner.spef
+    puts [exec python3 flow/top/spef_merge.py $::env(TOP_SPEF) $corner_estimate $names $parasitics]
+  }
+  read_spef -corner $corner $parasitics
+}
+report_leaf_slew "leaves on the global route's estimate"
 report_state "extracted parasitics over the global route estimate"
 
 # Margins for the detailed router's detours over the global route's
-# estimate on the nets the repair makes
-repair_design -slew_margin 10 -cap_margin 10
+# estimate on the nets the repair makes. At 10% two pins left the route at
+# 325.3 and 320.5 ps against the 320 ps limit at SS (run top-route-7).
+repair_design -slew_margin 20 -cap_margin 10
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 15 -repair_tns 100
@@ -106,8 +173,10 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 report_state "after repair, on the resizer's estimate for the changed nets"
+report_leaf_slew "after repair"
 
-# Only new and resized cells move in legalisation
+# Only new and resized cells move in legalisation, the leaf buffers having
+# been legalised where leaves.tcl moved them
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -151,13 +220,17 @@ proc net_changed {net} {
 # route was updated). Those nets are counted here; the detailed router
 # routes every net that has no wires.
 set taken_up 0
+set renamed [lmap name $leaf_changed {string range $name 0 end-4}]
 foreach name [dict keys $connections] {
+  if {$name in $renamed} {
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     incr taken_up
   }
 }
-puts "eco.tcl: $taken_up nets lost their wires to the incremental global route"
+puts "eco.tcl: $taken_up nets lost their wires to the incremental global route, [llength $renamed] clock nets replaced"
 
 # Nets whose pins changed or whose cells are new, resized or moved, for the
 # stage's record. The detailed route that follows (eco_route.tcl) routes
