@@ -575,6 +575,23 @@ its branch points over the slice row on the row's north edge and reached
 the south band over leaf nets of 120 to 170 um, buffered after balancing,
 so those registers came up to 220 ps after the others (run top-cts-4).
 
+The tree builder orders a tree's sinks along a curve over their region, and
+where the sinks lie in a band a few microns tall and up to 211 um wide (the
+crossing register rows, the write queue's entries, the south band) it joins
+registers 100 to 180 um apart into one leaf of 16, whatever its 50 um
+cluster diameter; their far clock pins read up to 152.4 ps of slew at TT
+against the 60 ps limit (run top-route-7). The ECO stage therefore forms
+the long leaves again before its repair (``flow/top/leaves.tcl``): a leaf
+over 50 ps at SS or over 60 um, with the leaves of the same tree near any
+of its registers whose buffers' arrivals lie within 20 ps of its own, gives
+up its registers, which are split again by place into as many clusters as
+there were leaves, and each buffer moves to the nearest cluster's centre,
+by 60 um at most. Registers far from the rest of such a group (closer than
+15 um to no other) form pockets with a cluster of their own, on a copy of
+the nearest leaf buffer. Every register keeps the depth that the builder
+gave it, and the ECO's timing repair then covers the few picoseconds by
+which its clock moves (run top-route-8).
+
 5 Partition
 ===========
 

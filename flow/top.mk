@@ -85,25 +85,36 @@ $(TOP_BUILD)/5_3_eco_before.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tc
 	$(TOP_ENV) TOP_IN=$< TOP_SPEF=$@ \
 	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_extract.log flow/top/extract.tcl
 
-# Repair on those parasitics, with the changed nets' wires taken up
-$(TOP_BUILD)/5_3_eco_repaired.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_before.spef flow/top/eco.tcl \
-                                    flow/top/leaves.tcl flow/top/spef_merge.py $(TOP_TIMING)
-	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ TOP_SPEF=$(TOP_BUILD)/5_3_eco_before.spef \
+# Repair on those parasitics, in two rounds. The first forms the clock
+# tree's long leaves again (leaves.tcl) and repairs on the global route's
+# estimate for the nets that it changes; the second repairs what the first
+# round's route left, on that route's extracted parasitics, where the first
+# round's estimate of the changed clock nets had read setup +9.3 ps and the
+# route read -19.3 ps (run top-route-8). Each round routes every signal net
+# again on its guides, and is extracted in a session of its own.
+# top_eco: stage, input database, its parasitics, leaves (1 or 0)
+define top_eco
+$(TOP_BUILD)/$(1)_repaired.odb: $(2) $(3) flow/top/eco.tcl flow/top/leaves.tcl flow/top/pockets.tcl \
+                                 flow/top/clock_nets.tcl flow/top/spef_merge.py $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$(2) TOP_OUT=$$@ TOP_SPEF=$(3) TOP_ECO_STAGE=$(1) TOP_ECO_LEAVES=$(4) \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
-	  -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl
+	  -log $(TOP_BUILD)/$(1).log flow/top/eco.tcl
 
-# Every signal net routed again on the guides
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco_repaired.odb flow/top/eco_route.tcl
-	TOP_BUILD=$(TOP_BUILD) TOP_IN=$< TOP_OUT=$@ \
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1)_repaired.odb flow/top/eco_route.tcl
+	TOP_BUILD=$(TOP_BUILD) TOP_IN=$$< TOP_OUT=$$@ TOP_ECO_STAGE=$(1) \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
-	  -log $(TOP_BUILD)/5_3_eco_route.log flow/top/eco_route.tcl
+	  -log $(TOP_BUILD)/$(1)_route.log flow/top/eco_route.tcl
 
-# The repaired database's parasitics and timing, for the stage's record
-$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/top/extract.tcl $(TOP_TIMING)
-	$(TOP_ENV) TOP_IN=$< TOP_SPEF=$@ \
-	  $(TOP_OPENROAD) $(TOP_BUILD)/5_3_eco_extract.log flow/top/extract.tcl
+$(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/$(1).odb flow/top/extract.tcl $(TOP_TIMING)
+	$(TOP_ENV) TOP_IN=$$< TOP_SPEF=$$@ \
+	  $(TOP_OPENROAD) $(TOP_BUILD)/$(1)_extract.log flow/top/extract.tcl
+endef
 
-$(eval $(call top_stage,final,        $(TOP_BUILD)/5_3_eco.odb,                                   6_final))
+# Stage     input database                 its parasitics                    leaves
+$(eval $(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_3_eco_before.spef,1))
+$(eval $(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_3_eco.spef,0))
+
+$(eval $(call top_stage,final,        $(TOP_BUILD)/5_4_eco.odb,                                   6_final))
 
 # Scan swap by the slice flow's own script
 $(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb flow/slice/scan.tcl
@@ -225,7 +236,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
 top-place: $(TOP_BUILD)/3_4_detail_place.odb
 top-cts: $(TOP_BUILD)/4_1_cts.odb
-top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_4_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_VIEW_SET)
 top-report: $(TOP_BUILD)/3_place_report.txt

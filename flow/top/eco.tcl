@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 set build $::env(TOP_BUILD)
+set stage $::env(TOP_ECO_STAGE)
 set block [ord::get_db_block]
 
 if {![grt::have_routes]} {
@@ -107,10 +108,20 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 # Long leaves are formed again by place (leaves.tcl), and the new leaf nets
-# and the nets above them are routed before the estimate
-source flow/top/leaves.tcl
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
+# and the nets above them are routed before the estimate. The ECO's second
+# round (TOP_ECO_LEAVES = 0) repairs what the first round's route left,
+# with every net extracted, after feeding the first round's pocket leaves
+# from beside them (pockets.tcl).
+if {$::env(TOP_ECO_LEAVES)} {
+  source flow/top/leaves.tcl
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+} else {
+  source flow/top/clock_nets.tcl
+  source flow/top/pockets.tcl
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+}
 
 # The resizer estimates each net it changes from its parasitics source. With
 # the extracted file alone it had none, gave the new nets no wire (EST-0027)
@@ -124,12 +135,22 @@ global_route -start_incremental
 # (top-route-7, section 5). The estimate of the nets that leaves.tcl made is
 # therefore written out and appended to a copy of the extracted file, which
 # is read in its place.
-set estimate $build/5_3_eco_estimate.spef
-set names    $build/5_3_eco_clock_nets.txt
+set estimate $build/${stage}_estimate.spef
+set names    $build/${stage}_clock_nets.txt
 foreach corner {slow fast} {
-  file delete -force $build/5_3_eco_estimate_$corner.spef $build/5_3_eco_merged_$corner.spef
+  file delete -force $build/${stage}_estimate_$corner.spef $build/${stage}_merged_$corner.spef
 }
-estimate_parasitics -global_routing -spef_file $estimate
+#
+# The second round estimates from placement. The guides that the first
+# round's route was written with do not reach every pin of every net, and
+# repair_design stopped on one (RSZ-0074, net15598, a route to 14 of its 15
+# pins, run top-route-8); its changes are few, and the extracted parasitics
+# stand for every other net.
+if {$::env(TOP_ECO_LEAVES)} {
+  estimate_parasitics -global_routing -spef_file $estimate
+} else {
+  estimate_parasitics -placement -spef_file $estimate
+}
 set leaf_changed [concat $leaf_nets $leaf_parents]
 if {[llength $leaf_changed] > 0} {
   set channel [open $names w]
@@ -140,11 +161,11 @@ if {[llength $leaf_changed] > 0} {
 foreach corner {slow fast} {
   set parasitics $::env(TOP_SPEF)
   if {[llength $leaf_changed] > 0} {
-    set corner_estimate $build/5_3_eco_estimate_$corner.spef
+    set corner_estimate $build/${stage}_estimate_$corner.spef
     if {![file exists $corner_estimate]} {
       error "eco.tcl: estimate_parasitics wrote no $corner_estimate"
     }
-    set parasitics $build/5_3_eco_merged_$corner.spef
+    set parasitics $build/${stage}_merged_$corner.spef
     puts [exec python3 flow/top/spef_merge.py $::env(TOP_SPEF) $corner_estimate $names $parasitics]
   }
   read_spef -corner $corner $parasitics

@@ -5,6 +5,7 @@
 read_db $::env(TOP_IN)
 
 set build $::env(TOP_BUILD)
+set stage $::env(TOP_ECO_STAGE)
 set block [ord::get_db_block]
 
 if {![grt::have_routes]} {
@@ -32,10 +33,10 @@ puts "eco_route.tcl: wires of $taken_up nets taken up"
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 detailed_route \
-  -output_drc           $build/5_3_eco_drc.rpt \
+  -output_drc           $build/${stage}_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
 
-check_antennas -report_file $build/5_3_eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 
 write_db $::env(TOP_OUT)
