@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# clock_nets.tcl: a clock net replaced by a new one, for pockets.tcl
+# clock_nets.tcl: a clock net replaced by a new one
 # ----------------------------------------------------------------------------
 
-# The same procedure as in leaves.tcl, which defines it for the first round.
+# Sourced by leaves.tcl and by eco.tcl before pockets.tcl.
 # A net replaced by a new one with the same pins, so that the extracted
 # parasitics, read again over the global route's estimate, do not match its
 # changed pins or wires. The resizer stopped on EST-0104 where nets were
