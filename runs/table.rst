@@ -67,6 +67,10 @@ top-route-7        shannon_corr    ECO routed; full sign-  +10.4        0       
                                    off, SIGNOFF OPEN       (flat        (-)       (flat +1.9)  (before   (238 win-  buffers; 1,134,924 um, 0 router
                                    (28 passed)             +10.4)                              the ECO)  dows)      violations; open: clock slew,
                                                                                                                     2 slew pins
+top-route-8        shannon_corr    two ECO rounds routed;  +4.7         0         -3.7 (SS),   8         0          61,336 cells placed, 3,891 hold
+                                   full sign-off, SIGNOFF  (flat        (-)       +7.8 (FF)    (before   (238 win-  buffers; 1,130,963 um, 0 router
+                                   OPEN (27 passed)        +4.7)                  (flat -3.7)  the ECO)  dows)      violations; clock slew passes; open:
+                                                                                                                    1 hold endpoint, 1 slew pin
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -155,3 +159,8 @@ top-route-6's slack is sign-off's on its routed database before the ECO,
 from a run of the timing, clock, electrical and drop checks only (its TNS
 is the sum of its setup misses at SS); its drop passes. Its ECO's route had
 not ended when the record was written.
+top-route-8's slack is sign-off's on the top after the ECO's two rounds,
+from a full run; its hold column gives the worst hold at SS, where its one
+miss lies, and at FF. Both rounds' repair and route ran at ten threads.
+Its first round's figures come from a sign-off run of slack, clocks and
+electrical only, on a database that the second round replaced.

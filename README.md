@@ -2,9 +2,9 @@
 
 Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-flow accelerator, in ASAP7 at 1.0 GHz. For every pixel of a 64-pixel-wide reference strip it returns 25 costs, the dot products of the reference pixel (32 signed INT8 channels) with a centre tap and three rings of eight dilated target taps, scaled to 16 bits. The top level `shannon_corr` holds a 16-SRAM line store, the arbiter and two-level return crossbar, the scheduler, the output collector and the AXI4-Lite registers, around four hardened `corr_slice` partitions of two SRAMs and one 32-lane dot product each.
 
-![shannon_corr routed](runs/shannon_corr_route7.png)
+![shannon_corr routed](runs/shannon_corr_route8.png)
 
-The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%; run again in rtl-assert-2). `shannon_corr`, rebuilt on that slice with every crossing of the slice row held to M7 (run top-route-6), was repaired by its ECO and routed again with no violation, and its full sign-off run (top-route-7, flow of commit 119b5bb) passes 26 checks and the slack check: setup +10.4 ps at SS and hold +3.9 ps at FF in both modes, every output budget (`scan_out[11]` of review finding C6 included), static drop (VDD 1.423%, VSS 1.424%, against 2.0%), port register skew at every corner, DRC on sign-off's 238 windows, LVS, routing, equivalence to the RTL and gate-level runs. Flat timing across both levels passes in `func` and `shift` at SS and FF (setup +10.4 ps, hold +1.9 ps), and so does every project check, the scan shift of all 14 chains on the routed netlists included. Two checks stay open, each with its row in `signoff/pending`: clock slew (152.4 ps at TT against 60 ps, on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows) and slew on two pins at SS (325.3 and 320.5 ps against 320 ps). The first full run's verdict was SIGNOFF FAIL only because the slack check's pending row was no longer needed; with the row removed, a second full run gives SIGNOFF OPEN (28 checks passed, clocks and electrical open).
+The design is **not signed off**. `corr_slice` gives SIGNOFF PASS at its own level (slice-route-4, 29 checks, setup +13.8 ps, hold +1.6 ps at FF, drop 0.11% and 0.22%; run again in rtl-assert-2). `shannon_corr`, rebuilt on that slice with every crossing of the slice row held to M7 (run top-route-6), was repaired by an ECO in two rounds that forms the clock tree's long leaves again by place and then repairs on the first round's extracted route, each round routed again with no violation (top-route-8, flow of commit 369d0a0). Its full sign-off run gives SIGNOFF OPEN (27 checks passed; slack and electrical open): clock slew passes (48.6 ps at TT, 0 of 16,955 register clock pins over, against 152.4 ps and 83 over in top-route-7), as do port register skew at every corner (41.5 ps at SS), setup (+4.7 ps at SS), every output budget, capacitance, static drop, LVS, routing, equivalence to the RTL and gate-level runs. Two items stay open, each with its row in `signoff/pending`: hold on one endpoint at SS (-3.7 ps, a path from `clk` into `axi_clk`; +7.8 ps at FF) and slew on one pin at SS (325.3 ps against 320 ps). Flat timing across both levels fails on the same hold path and passes at FF (hold +1.8 ps); every other project check passes, the scan shift of all 14 chains on the routed netlists included.
 
 ## Targets and results
 
@@ -13,24 +13,24 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, `corr_slice` | 1.0 GHz | setup +9.7 ps (SS), hold +14.6 ps (worst corner), output setup +12.1 ps, extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out; the next pass's slice: setup +13.8 ps, hold +1.6 ps (FF, an input) | slice-route-2, slice-route-4 |
-| Core clock, `shannon_corr` | 1.0 GHz | met: setup +10.4 ps (SS), hold +3.9 ps (FF), output setup +100.9 ps, in `func` and `shift`, extracted, sign-off; flat timing across both levels setup +10.4 ps, hold +1.9 ps (FF, inside `u_slice0`) | top-route-7 |
-| Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1), on RTL and on the routed top with routed slices | function-1, top-route-7 |
-| Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices | function-1, top-route-7 |
+| Core clock, `shannon_corr` | 1.0 GHz | **missed** by one hold endpoint at SS (-3.7 ps, `u_core_ctrl.frame_count[0]` to `u_axi_slave.s_axi_rdata[0]`); setup +4.7 ps (SS), hold +7.8 ps (FF), output setup +144.7 ps, in `func` and `shift`, extracted, sign-off; flat timing across both levels setup +4.7 ps, hold -3.7 ps (SS) and +1.8 ps (FF); in top-route-7 setup +10.4 ps and hold +3.9 ps with clock slew missed | top-route-8, top-route-7 |
+| Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1), on RTL and on the routed top with routed slices | function-1, top-route-8 |
+| Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices | function-1, top-route-8 |
 | SLVT share | at most 35% of cells | 9.9% (`corr_slice`), 4.6% (`shannon_corr`, final database) | slice-place-1, top-route-2 |
 | Partition outline | 54% start, 1:2 | 54.0% at floorplan, die 74.1 x 148.2 um | slice-synth-1 |
 | Top outline | square within 1.2:1, plain channels at most 10 um | 336.5 x 342.4 um (1.017:1), three channels of 9.960 um with no logic cell (project check on the final database) | top-route-2 |
-| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.29%, VSS 0.32% (SRAM power from its view), 0.11% and 0.22% with supply pins every 2.7 um; top VDD 1.423%, VSS 1.424%, by sign-off on the repaired top (2.150% and 2.329% in top-route-5) | slice-route-2, slice-route-3, top-route-7 |
+| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.29%, VSS 0.32% (SRAM power from its view), 0.11% and 0.22% with supply pins every 2.7 um; top VDD 1.419%, VSS 1.393%, by sign-off on the repaired top (2.150% and 2.329% in top-route-5) | slice-route-2, slice-route-3, top-route-8 |
 | Slice routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | slice-route-2 |
-| Top routing | no violation | router 0 violations after the ECO; sign-off's routing, LVS and DRC pass (no judged marker in the 238 of 1,190 windows that the deck ran on) | top-route-7 |
+| Top routing | no violation | router 0 violations after each ECO round; sign-off's routing, LVS and DRC pass (no judged marker in the 238 of 1,190 windows that the deck ran on) | top-route-8 |
 | Global route overflow | none | 0 in the slice; **missed** at the top: 8 overflows (6 on M6), passed to detailed routing, which left 0 violations | slice-route-2, top-route-6 |
-| Clock slew | 60 ps at TT | slice passes; **missed** at the top: 152.4 ps at TT, 83 of 16,955 clock pins over | slice-route-4, top-route-7 |
-| Signal slew | 320 ps | slice passes; **missed** at the top by two pins at SS (325.3 and 320.5 ps); TT and FF pass | slice-route-4, top-route-7 |
-| Scan shift, every chain | flush and pattern intact | 2 slice chains and 12 top chains (26,015 flops) on the routed top with routed slices pass | top-route-7 |
-| Gate-level runs (sign-off) | every run passes | 24 of 24 on the synthesised and the final netlist, at both levels | top-route-7, rtl-assert-2 |
+| Clock slew | 60 ps at TT | slice passes; top passes: 48.6 ps at TT, 0 of 16,955 register clock pins over (152.4 ps and 83 over before the leaves were formed again, top-route-7) | slice-route-4, top-route-8 |
+| Signal slew | 320 ps | slice passes; **missed** at the top by one pin at SS (325.3 ps at the enable of the cost skid's clock gate); TT and FF pass | slice-route-4, top-route-8 |
+| Scan shift, every chain | flush and pattern intact | 2 slice chains and 12 top chains (26,015 flops) on the routed top with routed slices pass | top-route-8 |
+| Gate-level runs (sign-off) | every run passes | 24 of 24 on the synthesised and the final netlist, at both levels | top-route-8, rtl-assert-2 |
 | Four-state reset | no control output unknown | pass on the RTL of both levels | function-2 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, slice 100% and 100% | top-route-7, top-route-2 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, slice 100% and 100% | top-route-8, top-route-2 |
 | Slice cells | about 26,000 | 15,220 at synthesis (LANES = 32) | slice-synth-1 |
-| Top's own cells | about 19,000 (limit 38,000) | 49,494 at synthesis; 58,305 at global route with 1,913 hold buffers, 60,886 placed after the ECO with 3,669 hold buffers (top-route-2: 81,455 after the clock tree with 23,369 hold buffers) | top-route-6, top-route-7, top-route-2 |
+| Top's own cells | about 19,000 (limit 38,000) | 49,494 at synthesis; 58,305 at global route with 1,913 hold buffers, 61,336 placed after the ECO's two rounds with 3,891 hold buffers (top-route-2: 81,455 after the clock tree with 23,369 hold buffers) | top-route-6, top-route-8, top-route-2 |
 
 ## What is closed and open
 
@@ -38,13 +38,13 @@ Closed: the specification (the plan, the interface document and the pin plan in 
 
 Closure work in progress, each part recorded in `runs/`: every crossing of the slice row is a register-to-register path with SDFHx4 registers fixed at the row's edges, and the slices' scan chains are wired in the RTL (rtl-crossing-1), so equiv and rtl now pass at the top (top-route-4); nets that cross the row without registers (scan links, `test_mode`, the scan-enable tree's join) cross between a buffer at each edge of the row, and the cost skid's port-fed clock gate has one copy per leaf (top-route-4); the stream readies are held low from the first reset delay flop, checked by the bench at the skids' reset edge (review finding C2, checks-3); the scan chains of both levels are ordered by clock-gate leaf, and hold is repaired with delay cells, which cut the top's hold buffers from 23,369 to 3,750 and the slice's from 4,385 to 2,913 (scan-order-1, slice-route-2, top-route-4); the slice is rebuilt and signed off with minimum budgets of -20 ps in and -40 ps out and a 700 ps output budget (slice-route-2); the grid's via stacks meet the deck's rules, with no judged DRC marker on the rebuilt top, and a VDD bump row stands over the south band (top-pdn-1, top-route-4); the ECO takes its parasitics from a session of its own (top-eco-1) and routes every signal net again on its updated guides, after the reroute of only the changed nets stopped on DRT-1231 (top-route-6, top-route-7); the top rebuilt on the signed-off slice passes the slice abstract check (top-route-5); the stream port registers stand under their pins (port register skew passed in top-route-4, read 54.7 ps against 50 in top-route-5 and passes at every corner in top-route-6).
 
-Built and run through layout in top-route-6: an end register beside each west scan pin of chains 8 to 11, with which every output budget passes (review finding C6, scan-ends-1); the slice's supply pins every 2.7 um and the SRAM clock feed buffers on M5 supply pairs, with which the static drop passes; M2 to M5 blocked over the slice row's channels and end strips, so that every crossing runs on M7 (review finding C1: the crossings over the limit in top-route-5 ran on M3 in the channels, not on M7 as its record first read); and the write path's assertions of review finding C7 (rtl-assert-1), which leave the netlist unchanged and start at the module's first reset (rtl-assert-2). The ECO of that top, routed again in full, is signed off in top-route-7, with flat timing and every project check passing.
+Built and run through layout in top-route-6: an end register beside each west scan pin of chains 8 to 11, with which every output budget passes (review finding C6, scan-ends-1); the slice's supply pins every 2.7 um and the SRAM clock feed buffers on M5 supply pairs, with which the static drop passes; M2 to M5 blocked over the slice row's channels and end strips, so that every crossing runs on M7 (review finding C1: the crossings over the limit in top-route-5 ran on M3 in the channels, not on M7 as its record first read); and the write path's assertions of review finding C7 (rtl-assert-1), which leave the netlist unchanged and start at the module's first reset (rtl-assert-2). The ECO of that top, routed again in full, is signed off in top-route-7, with flat timing and every project check passing. The ECO then gained its leaf step and a second round (top-route-8): the long leaves of the tree are formed again by place before the repair, each pocket of far registers on a leaf of its own fed beside its area, and the second round repairs on the first round's extracted route, which closed clock slew and port register skew.
 
-Open, each with its row in `signoff/pending`: clock slew on leaves whose registers the tree builder strings over up to 180 um in the south band and along the crossing register rows (152.4 ps at TT; cutting them in the ECO, smaller leaf clusters at the tree stage, or a buffer for each run of adjacent crossing registers did not cure it without tripling the hold buffers or more, top-route-7) and two signal slew pins at SS. Release 1.0 waits for those and for a clean-checkout `make signoff`.
+Open, each with its row in `signoff/pending`: one hold endpoint at SS (-3.7 ps) and one signal slew pin at SS (325.3 ps), both left by the ECO's second round, which repairs from placement estimates and whose route drew the clock gate's enable net longer than the first round's had (top-route-8). A third round on that route's extraction would cost another full route. Clock slew, open since top-route-2, passes since the ECO forms the tree builder's long leaves again (top-route-8). Release 1.0 waits for those and for a clean-checkout `make signoff`.
 
 **RTL freeze.** The RTL is frozen from this pass on (run top-route-2, recorded in `runs/table.rst`): a change to `rtl/` now needs a reason from a report, a review finding or a failing test, recorded in `runs/` with the lines that call for it. Changes made under that rule: the slice-row crossings and the slices' scan chains (run rtl-crossing-1, from top-route-2's sign-off lines), the stream readies in reset (review finding C2), and two assertions outside synthesis with their reset guard (review finding C7, rtl-assert-1 and rtl-assert-2, from the slice's failing gate-level runs), which leave the netlist unchanged. Coverage at both levels runs in CI (`make ci`).
 
-Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the ECO's route is a full reroute of every signal net on the repaired top's guides (82 minutes), so an ECO of a few cells costs as much as a detailed route: the incremental reroute of the changed and neighbouring nets took as long and stopped on DRT-1231 at a new pin in each of three sessions (top-route-6), and a metal-only ECO has no working route yet; a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the tree builder strings leaf registers over up to 180 um despite its 50 um cluster diameter (top-route-7); the slice's gate-level runs from ones caught the C7 assertions judging the state before reset, which the bench's runs did not (rtl-assert-2); the crossing register pairs stand evenly over the core's width, not beside their logic, so some drive 100 um to it (top-route-6); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
+Known weaknesses: the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the ECO's route is a full reroute of every signal net on the repaired top's guides (82 minutes), so an ECO of a few cells costs as much as a detailed route: the incremental reroute of the changed and neighbouring nets took as long and stopped on DRT-1231 at a new pin in each of three sessions (top-route-6), and a metal-only ECO has no working route yet; a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the tree builder strings leaf registers over up to 180 um despite its 50 um cluster diameter (top-route-7), and the ECO forms those leaves again rather than the tree stage, where the same step doubled the hold buffers (top-route-8); the leaf step does not take an inverter for the builder's dummy load, so one leaf of 6 registers over 78.4 um stays as built (60.6 ps at SS, within the limit at TT); the ECO times port paths against a reference register picked over both corners at once, which read one port path 30.6 ps better than sign-off's reference at SS (top-route-8); the ECO's second round estimates from placement, since the first round's stored guides stopped repair_design on RSZ-0074, and its estimate read the open hold path at +10.0 ps (top-route-8); the slice's gate-level runs from ones caught the C7 assertions judging the state before reset, which the bench's runs did not (rtl-assert-2); the crossing register pairs stand evenly over the core's width, not beside their logic, so some drive 100 um to it (top-route-6); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
 
 ## Tools
 
