@@ -92,11 +92,13 @@ $(TOP_BUILD)/5_3_eco_before.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tc
 # round's estimate of the changed clock nets had read setup +9.3 ps and the
 # route read -19.3 ps (run top-route-8). Each round routes every signal net
 # again on its guides, and is extracted in a session of its own.
-# top_eco: stage, input database, its parasitics, leaves (1 or 0)
+# top_eco: stage, input database, its parasitics, leaves (1 or 0), added
+# hold margin between the clocks in ps, corner of the port reference
 define top_eco
 $(TOP_BUILD)/$(1)_repaired.odb: $(2) $(3) flow/top/eco.tcl flow/top/leaves.tcl flow/top/pockets.tcl \
                                  flow/top/clock_nets.tcl flow/top/spef_merge.py $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$(2) TOP_OUT=$$@ TOP_SPEF=$(3) TOP_ECO_STAGE=$(1) TOP_ECO_LEAVES=$(4) \
+	  TOP_ECO_CROSSING_HOLD=$(5) TOP_ECO_PORT_CORNER=$(6) \
 	  taskset -c $(TOP_ECO_CPUS) openroad -no_init -exit -threads $(TOP_ECO_THREADS) \
 	  -log $(TOP_BUILD)/$(1).log flow/top/eco.tcl
 
@@ -110,11 +112,15 @@ $(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/$(1).odb flow/top/extract.tcl $(TOP_TIMING)
 	  $(TOP_OPENROAD) $(TOP_BUILD)/$(1)_extract.log flow/top/extract.tcl
 endef
 
-# Stage     input database                 its parasitics                    leaves
-$(eval $(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_3_eco_before.spef,1))
-$(eval $(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_3_eco.spef,0))
+# The third round repairs the second round's last misses on its route, hold
+# between the clocks and one slew pin, with the hold margin and the port
+# reference of eco.tcl (run top-route-9).
+# Stage     input database                 its parasitics                    leaves, margin, corner
+$(eval $(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_3_eco_before.spef,1,0,))
+$(eval $(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_3_eco.spef,0,0,))
+$(eval $(call top_eco,5_5_eco,$(TOP_BUILD)/5_4_eco.odb,$(TOP_BUILD)/5_4_eco.spef,0,10,slow))
 
-$(eval $(call top_stage,final,        $(TOP_BUILD)/5_4_eco.odb,                                   6_final))
+$(eval $(call top_stage,final,        $(TOP_BUILD)/5_5_eco.odb,                                   6_final))
 
 # Scan swap by the slice flow's own script
 $(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb flow/slice/scan.tcl
@@ -236,7 +242,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
 top-place: $(TOP_BUILD)/3_4_detail_place.odb
 top-cts: $(TOP_BUILD)/4_1_cts.odb
-top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_4_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_VIEW_SET)
 top-report: $(TOP_BUILD)/3_place_report.txt

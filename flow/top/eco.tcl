@@ -65,6 +65,70 @@ proc report_leaf_slew {label} {
   puts [format "eco.tcl: %s: register clock pins %.1f ps at worst (slow), %d over 50 ps" $label $worst $over]
 }
 
+# ----------------------------------------------------------------------------
+# Port reference at one corner
+# ----------------------------------------------------------------------------
+
+# Sign-off times each corner in a session of its own, against the register
+# nearest that corner's mean clock arrival. With both corners loaded the
+# SDC picks one register for both, and the second round read the cost port
+# paths 30.6 ps better than sign-off's slow session (run top-route-8). With
+# TOP_ECO_PORT_CORNER set, every port budget is added again against the
+# register nearest that corner's mean, and each port path is timed against
+# the worse of the two.
+if {$::env(TOP_ECO_PORT_CORNER) ne ""} {
+  set port_corner $::env(TOP_ECO_PORT_CORNER)
+  foreach clock {clk axi_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means $port_corner]
+    set nearest {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $port_corner]} {
+        continue
+      }
+      set off [expr {abs([dict get $rising $name $port_corner] - $mean)}]
+      if {$nearest eq {} || $off < [lindex $nearest 0]} {
+        set nearest [list $off $pin]
+      }
+    }
+    if {$nearest eq {}} {
+      error "eco.tcl: no register of $clock rises at the $port_corner corner"
+    }
+    set reference($clock) [lindex $nearest 1]
+    puts [format "eco.tcl: %s ports also against %s, %.1f ps off the %s mean" \
+      $clock [get_full_name $reference($clock)] [sta::time_sta_ui [lindex $nearest 0]] $port_corner]
+  }
+  foreach {interface clock max_in max_out in_names out_names} $budgets {
+    set outside [list -clock $clock -reference_pin $reference($clock) -add_delay]
+    if {$in_names ne ""} {
+      set inputs [get_ports $in_names -filter "direction == input"]
+      set_input_delay  {*}$outside -max $max_in  $inputs
+      set_input_delay  {*}$outside -min 0        $inputs
+    }
+    if {$out_names ne ""} {
+      set outputs [get_ports $out_names -filter "direction == output"]
+      set_output_delay {*}$outside -max $max_out $outputs
+      set_output_delay {*}$outside -min 0        $outputs
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold margin between the clocks
+# ----------------------------------------------------------------------------
+
+# The AXI read data registers take status registers of clk through trees
+# 165 ps apart at SS, and the second round's route moved the worst such
+# path 13.7 ps from its estimate, from +10.0 to -3.7 ps (run top-route-8).
+# TOP_ECO_CROSSING_HOLD adds that many ps to the SDC's 8 ps hold
+# uncertainty between the two clocks, for this session's repair only.
+if {$::env(TOP_ECO_CROSSING_HOLD) > 0} {
+  set crossing_hold [expr {8 + $::env(TOP_ECO_CROSSING_HOLD)}]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks axi_clk] -to [get_clocks clk]
+}
+
 report_state "before repair"
 report_leaf_slew "before repair"
 
