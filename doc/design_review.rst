@@ -45,9 +45,9 @@ R10   medium    A 30 um crossbar channel gave about 1,450 tracks where     A 50 
 R11   medium    The top's own logic was undercounted.                      Size table corrected, and again from the first synthesis.   top synthesis with the slices as black boxes    covered
 R12   low       With every ring at dilation 1, two banks are read in all   Eight-beat write queue issuing the oldest beat whose bank   ``dil1`` rate figure                           covered
                 25 cycles of a group, and in-order writes barely keep up.  is free.
-S1    medium    Two adjacent scan flops under different clock gates with   Shift timing with ``scan_en`` and ``test_mode`` free at     placed-stage shift check; flat timing in        miss
+S1    medium    Two adjacent scan flops under different clock gates with   Shift timing with ``scan_en`` and ``test_mode`` free at     placed-stage shift check; flat timing in        covered
                 a short hold path are not timed if no mode clocks gated    placement and in flat timing, failing on any register
-                registers while shifting.                                  without a clock.                                            ``shift`` at SS and FF
+                registers while shifting.                                  without a clock.                                            ``shift`` at SS and FF (top-route-9)
 S2    high      Row y could start before its reference row was written,    Row y also waits until reference row y is complete.         ``reflate``; row-slot Murphi model             covered
                 giving wrong costs with no error when the reference
                 stream runs late.
@@ -106,9 +106,12 @@ on the routed top with its routed slices in top-route-2 and misses: hold
 top's own -5.3 ps miss of that run came from a port reference unlike
 sign-off's, and with the reference of sign-off's top run its worst own hold
 path is +4.7 ps. The slice is now rebuilt with a minimum input budget of -20 ps
-(slice-route-2, plan section 5), which covers the missing pin; the row stays
-a miss until flat timing passes on the rebuilt top, which has not yet been
-run.
+(slice-route-2, plan section 5), which covers the missing pin. Flat timing
+in ``shift`` with the test ports free passed on the rebuilt top in
+top-route-7 (hold +1.9 ps at FF), and it passes on the final top in
+top-route-9, with no register clock pin left without a clock: hold +14.5 ps
+at SS and +1.8 ps at FF, inside ``u_slice0``, and +23.3 and +9.8 ps in
+``shift`` with the test ports held. S1 is therefore covered.
 
 C1 is covered by top-route-6. On the top routed again with every crossing
 driver made strongest (top-route-5), 17 crossings behind a BUFx12f read

@@ -3,14 +3,17 @@ Shannon-CORR Integration Notes
 =====================================
 
 ``shannon_corr`` is delivered as one hard macro of 336.528 x 342.360 um
-(run top-route-2) that holds the line store, the crossbar, the control and
+(run top-route-9) that holds the line store, the crossbar, the control and
 four hardened ``corr_slice`` partitions. It is routed on M1 to M7 with its
 supply mesh on M8 and M9, and it is clocked at 1.0 GHz. The chip carries two
 units, one per camera pair. Each unit abuts its own stream switch on its
 south edge and takes its registers, test access, clocks and resets on its
 west edge. The north and east edges carry no signal pins.
 
-The design is not signed off. Section 11 lists what is open.
+Both levels are signed off: sign-off gives SIGNOFF PASS for ``corr_slice``
+(run slice-route-4) and for ``shannon_corr`` (run top-route-9), and every
+project check passes on the routed netlists. Section 11 lists the known
+weaknesses.
 
 1 Instances on the chip
 =======================
@@ -195,39 +198,42 @@ chip's bump connection comes on top.
 =================  =====  ==============================================  ==============
 Level              Share  Measured                                        Run
 =================  =====  ==============================================  ==============
-``corr_slice``     1.0%   0.42% (estimate, SRAM power from its view)      top-cts-4
-``shannon_corr``   2.0%   VDD 2.49% (missed), VSS 1.83%                   top-route-2
+``corr_slice``     1.0%   VDD 0.11%, VSS 0.22%, SRAM power from its view  slice-route-3
+``shannon_corr``   2.0%   VDD 1.42%, VSS 1.393%                           top-route-9
 =================  =====  ==============================================  ==============
 
 Each SRAM is taken as 1.5 mW at full read rate. Sign-off's power figure for
-one unit is 193.9 mW (run top-route-2).
+one unit is 186.9 mW in the workload run at TT, each slice 18.97 mW of it
+(run top-route-9).
 
 7 Partition budgets and flat timing
 ===================================
 
 Every slice port has a flop next to its pin, and the top drives and samples
 every slice port from a flop. One set of budgets holds in all four slice
-placements. The slice was built and signed off with 550 ps of outside delay
-on inputs and 650 ps on outputs. Flat timing of the routed top with its four
-routed slices (``make flat-timing``) reads both netlists, gives each slice
-copy its own parasitics, and times ``func``, ``shift`` and ``shift`` with the
-test ports free at SS and FF. It restates the budgets as listed below
-(Shannon-CORR Specification, section 5, run top-route-2).
+placements. The slice is built and signed off with the budgets listed
+below, counted from the slice's mean clock arrival (Shannon-CORR
+Specification, section 5).
 
-==================  ==========================  ==========================================
-Budget              Value                       Flat timing
-==================  ==========================  ==========================================
-Input, setup        550 ps                      confirmed, the top presents at most 509 ps
-Output, setup       700 ps in the slice, 760    the top presents up to 751 ps at
-                    ps on the top's side        ``u_slice3``, and every slice output
-                                                meets setup by 50 ps or more
-Input, hold         -30 ps                      met in three placements, missed by 6.1 ps
-                                                into ``u_slice1`` at FF
-Output, hold        -70 ps                      met
-==================  ==========================  ==========================================
+===========  ===========  ===========
+Budget       ``func``     ``shift``
+===========  ===========  ===========
+input max    550 ps       4,000 ps
+output max   700 ps       4,000 ps
+input min    -20 ps       -20 ps
+output min   -40 ps       -40 ps
+===========  ===========  ===========
 
-The slice's constraints still hold the 650 ps output budget, which changes
-to 700 ps with the slice's next rebuild.
+Flat timing of the routed top with its four routed slices (``make
+flat-timing``) reads both netlists, gives each slice copy its own
+parasitics, and times ``func``, ``shift`` and ``shift`` with the test
+ports free at SS and FF. On the final netlists (run top-route-9) every
+session passes. Every path from the top into a slice meets setup by
+296.4 ps and hold by 35.2 ps or more, and every path out of a slice meets
+setup by 412.9 ps and hold by 23.9 ps or more. The top presents slice
+inputs between -9.1 ps (FF) and 317.4 ps (SS), inside the input budgets.
+The specification's section 5 gives the figures for each placement and the
+window that flat timing supports for each budget.
 
 8 Scan
 ======
@@ -244,18 +250,21 @@ Shannon-CORR Specification, section 4.5, which governs them.
 =======  ===========  ==========================================================  ============
 Chains   Clock        Contents                                                    Flops
 =======  ===========  ==========================================================  ============
-0 to 6   ``clk``      the top's own flops, stitched by the flow                   about 2,330
+0 to 6   ``clk``      the top's own flops, stitched by the flow                   2,408 or
+                                                                                  2,409
 7        ``axi_clk``  the top's own flops, stitched by the flow                   89
-8 to 11  ``clk``      chain 8 + s through ``scan_in_q[s]``, both chains of        about 2,267
+8 to 11  ``clk``      chain 8 + s through ``scan_in_q[s]``, both chains of        2,267
                       ``u_slice`` s and ``scan_out_q[s]``
 =======  ===========  ==========================================================  ============
 
-The last scan shift run on routed netlists (run top-route-2) predates this
-chain plan. It flushed eleven chains of 2,302 to 2,306 flops on ``clk``,
-which then held the slices' chains, and one of 89 on ``axi_clk``, 25,451
-flops in all. The parity that a test program needs for each chain follows
-from the number of its flops that invert, which is its length in the routed
-netlist less the two end registers on chains 8 to 11.
+The lengths are those of the routed netlists, 26,015 flops in all, read by
+the scan shift simulation of the routed top with its routed slices (run
+top-route-8). It flushes every chain and shifts a pattern through it with
+``scan_en`` and ``test_mode`` at 1, and every chain passed with no
+mismatch and no unknown value. Each slice holds two chains of 1,133 and
+1,132 flops. The parity that a test program needs for each chain follows
+from the number of its flops that invert: chains 3, 6, 7 and 8 to 11 invert
+an odd number of times, and the others an even number.
 
 9 Views
 =======
@@ -338,35 +347,28 @@ layout. The views and figures that rest on it are listed below.
 11 Known weaknesses
 ===================
 
-The design is not signed off. The open items of the last full sign-off
-(run top-route-2), each listed in ``signoff/pending``, are the following.
+Nothing of sign-off is open at either level. The weaknesses of the design
+and of its evidence are listed below.
 
-- Setup misses by 19.5 ps on five endpoints at SS, and 42 pins break the
-  320 ps slew limit, all on nets that cross the slice row with no repeater.
-- ``clk`` port registers lie up to 58.2 ps from their mean (limit 50 ps),
-  and two clock pins reach 62.3 ps of slew at TT (limit 60 ps).
-- The VDD drop is 2.49% against the top's 2.0% share, at the die's south
-  edge.
-- The kit's deck finds 563 markers on two kinds of supply grid via (M6.W.2
-  and V7.M7.EN.1) on 238 of 1,190 windows. The deck ran only on those
-  windows.
-- Sign-off's equivalence and RTL checks cannot be told that scan stitching
-  rewired the slices' scan inputs. The scan shift simulation through every
-  chain stands in for them.
-
-Further weaknesses are listed below.
-
-- Flat timing misses hold by 6.1 ps into ``u_slice1`` at FF, and by 5.3 ps
-  on the top's own paths with the test ports free (run top-route-2).
 - SRAM paths are estimates (section 10).
+- ``axi_clk`` reaches its registers 71.5 ps later than ``clk`` reaches the
+  mean of its own at SS (601.4 against 529.9 ps, run top-route-9), so
+  paths from ``clk`` into ``axi_clk`` have that much less hold margin. The
+  last repair gave those paths 10 ps more hold margin, and they pass by
+  44.0 ps or more at the AXI read data registers.
+- Global route leaves 8 overflows on the top, 6 on M6, which the detailed
+  router clears with no violation.
+- The ECO that closed the top routes every signal net again in each of its
+  three rounds, so a metal-only change has no incremental route.
+- The kit's deck ran on 238 of the top's 1,190 windows and on 36 of the
+  slice's 120.
 - The scan shift simulation runs no capture cycle.
 - A slice parasitics file of the wrong corner is caught by flat timing only
   through its file name, since the kit's files of all corners are equal.
-- The flat timing script times ports against a register's clock arrival and
-  sign-off against the clock's source, so their port paths differ (-29.2 ps
-  against -16.4 ps from ``tgt_data[215]``).
-- The top carries 23,369 hold buffers from its clock tree stage (run
-  top-cts-4), mostly on scan links between gated and ungated registers.
+- Flat timing's budget windows leave the slice's 550 ps input budget and
+  its minimum budgets outside on the slice's side, while every boundary
+  path has 296.4 ps of setup and 23.9 ps of hold slack or more
+  (Shannon-CORR Specification, section 5).
 - No port-level traffic can reach the last entry of a slice's read request
   queue while the slices run in lock-step. This is reasoned and not proven.
 - The testbench does not check a counter wrapping at 2^32, HEIGHT above 32,

@@ -602,49 +602,79 @@ on both sides of the boundary where the top drives or samples it. The
 starting port budget is 550 ps of outside delay on inputs and 650 ps on
 outputs, and one set of budgets holds in all four placements.
 
-Flat timing of the routed top with its four routed slices (run
-top-route-2, each copy with its own parasitics, SS and FF, in ``func``,
-``shift`` and ``shift`` with the test ports free) times all four placements,
-``u_slice0`` and ``u_slice2`` in R0 and ``u_slice1`` and ``u_slice3`` in MY.
-The top's ports count from the same register as in sign-off's top run, the
-top's own flop nearest the mean clock arrival of the top's own flops. The
-budgets that flat timing supports are listed below, counted from the slice's
-mean clock arrival and taken over every boundary pin in ``func``. The top
-side is what the top presents, and the slice side what the slices accept.
+The budgets were first set from flat timing of the routed top with its
+four routed slices in run top-route-2. There the output budget's top side
+was set by each slice's last scan flop driving the top's scan chain into
+``scan_out`` (up to 764.2 ps at ``u_slice3``), setup out of every slice was
+met by 37.4 ps or more, and the slice side held 700 ps, so the output
+budget was restated as 700 ps. No single minimum input budget held at FF:
+the top delivered slice inputs as early as -30.4 ps while ``u_slice1``
+accepted nothing earlier than -8.2 ps, at another pin. A budget of -35 ps
+took about 1,700 more hold buffers at the slice's placement and its global
+route overflowed (885 on M2 to M5, at the input registers along the south
+edge). The slice was therefore rebuilt with -20 ps at inputs and -40 ps at
+outputs (slice-route-2, then slice-route-4). Its hold repair uses the delay
+cells HB1xp67 to HB3xp67, which give the same delay in fewer cells than
+buffers.
 
-===========  ======  ==================  ==================  ===================  ===========
-Budget       Corner  Top side (ps)       Slice side (ps)     Supported (ps)       Present
-===========  ======  ==================  ==================  ===================  ===========
-input max    SS      508.8 (u_slice0)    640.4               508.8 to 640.4       550, holds
-output max   SS      764.2 (u_slice3)    717.2 (u_slice0)    none                 650, misses
-input min    FF      -30.4 (u_slice1)    -8.2                none                 0, misses
-output min   FF      -28.5 (u_slice2)    -54.1               -54.1 to -28.5       0, misses
-input min    SS      -10.0               -58.5               -58.5 to -10.0       0, misses
-output min   SS      -69.8 (u_slice2)    -118.5              -118.5 to -69.8      0, misses
-===========  ======  ==================  ==================  ===================  ===========
+The final budgets are listed below. They are the slice's constraints and
+the port budgets of its sign-off configuration.
 
-The 550 ps input budget is confirmed in every placement. The output
-budget's top side was set in that run by each slice's last scan flop
-driving the top's scan chain into ``scan_out``, with that port's 500 ps
-budget (per slice 615.3, 656.5, 741.4 and 764.2 ps). Setup out of every
-slice is met by 37.4 ps or more, and the slice side holds 700 ps (the
-routed slice uses at most 252.8 ps). The output budget is therefore
-restated as 700 ps in the slice's constraints. No single minimum input
-budget holds at FF: the top delivers slice inputs as early as -30.4 ps
-while ``u_slice1`` accepts nothing earlier than -8.2 ps. The two figures
-come from different pins; at the pin of the 6.1 ps hold miss into
-``u_slice1`` the top delivers at -15.3 ps and the slice accepts from
--9.2 ps. A budget of -35 ps, which covers the top's earliest input at any
-pin, took about 1,700 more hold buffers at the slice's placement, and its
-global route overflowed (885 on M2 to M5, at the input registers along the
-south edge). The slice is therefore rebuilt with -20 ps at inputs, which
-covers the missing pin with 4.7 ps to spare before the slice's own hold
-margin, and -40 ps at outputs, inside the supported range at both corners.
-Its hold repair uses the delay cells HB1xp67 to HB3xp67, which give the
-same delay in fewer cells than buffers. Flat timing on the rebuilt top
-judges the result; a pin that the top still delivers earlier than the
-slice accepts is mended on the top's side, where the south band has room
-for delay.
+===========  ===========  ===========
+Budget       ``func``     ``shift``
+===========  ===========  ===========
+input max    550 ps       4,000 ps
+output max   700 ps       4,000 ps
+input min    -20 ps       -20 ps
+output min   -40 ps       -40 ps
+===========  ===========  ===========
+
+Flat timing of the final routed top with its four final routed slices
+(``make flat-timing``, run top-route-9) times all four placements,
+``u_slice0`` and ``u_slice2`` in R0 and ``u_slice1`` and ``u_slice3`` in
+MY, each copy with its own parasitics, at SS and FF in ``func``, ``shift``
+and ``shift`` with the test ports free. The top's ports count from the same
+register as in sign-off's top run, and every session agrees with the top
+alone on that register. Every session passes. The worst slack of the
+boundary paths in ``func`` is listed below for each placement, into the
+slice (from a top flop to a slice flop) and out of it.
+
+==========  =========  ==================  ==================  ==================  ==================
+Slice       Placement  Into, setup SS      Into, hold FF       Out, setup SS       Out, hold FF
+==========  =========  ==================  ==================  ==================  ==================
+u_slice0    R0         +303.8 ps           +38.3 ps            +506.8 ps           +65.6 ps
+u_slice1    MY         +296.4 ps           +37.3 ps            +531.0 ps           +56.5 ps
+u_slice2    R0         +354.5 ps           +35.9 ps            +436.5 ps           +29.2 ps
+u_slice3    MY         +353.2 ps           +35.2 ps            +412.9 ps           +23.9 ps
+==========  =========  ==================  ==================  ==================  ==================
+
+Inside the slices hold is +1.8 ps at FF at worst (``u_slice0``), and the
+top's own paths read setup +12.9 ps and hold +14.5 ps at SS and +8.8 ps at
+FF. Flat timing also gives, for each budget, the window that all four
+placements support, from what the top presents to what the slice accepts,
+each taken over every boundary pin. The windows and the budgets are listed
+below.
+
+======================  ====================  ===========  ================
+Budget                  Window, all four      Budget       In the window
+======================  ====================  ===========  ================
+input max, SS           317.4 to 520.7 ps     550 ps       no
+output max, SS          319.9 to 705.8 ps     700 ps       yes
+input min, FF           -9.2 to -9.1 ps       -20 ps       no
+output min, FF          -59.5 to -40.2 ps     -40 ps       no, by 0.2 ps
+input min, SS           -37.2 to 13.8 ps      -20 ps       yes
+output min, SS          -119.8 to -59.6 ps    -40 ps       no
+======================  ====================  ===========  ================
+
+The output budget of 700 ps is confirmed. A window's two ends are each
+taken over every boundary pin, so they can come from different pins, and
+the budgets outside their windows lie beyond the slice's end, not the
+top's. The top presents slice inputs no later than 317.4 ps, 232.6 ps
+inside the 550 ps budget, and no earlier than -9.1 ps at FF, 10.9 ps
+inside the -20 ps budget. Every boundary path meets setup by 296.4 ps and
+hold by 23.9 ps or more in the flat run, so the budgets hold in all four
+placements on the final netlists. The slice is not rebuilt to budgets
+inside every window, since no boundary path is near its limit.
 
 Inside the slice, a two-entry command queue feeds the tap sequencer, which
 turns each command into 25 read requests. The reference SRAM is read once per

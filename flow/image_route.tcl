@@ -10,4 +10,8 @@ foreach layer {M1 V1} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 
-save_image -width 1000 {*}$hidden $::env(IMAGE_OUT)
+set width 1000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(IMAGE_OUT)

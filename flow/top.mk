@@ -227,6 +227,11 @@ $(TOP_BUILD)/shannon_corr_routed.png: $(TOP_BUILD)/6_final.odb flow/image_route.
 	IMAGE_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) $(TOP_BUILD)/image_route.log flow/image_route.tcl
 
+# The README's small picture
+$(TOP_BUILD)/shannon_corr_small.png: $(TOP_BUILD)/6_final.odb flow/image_route.tcl
+	IMAGE_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $(TOP_BUILD)/image_small.log flow/image_route.tcl
+
 # The threshold voltage mix is counted by the slice flow's own script
 $(TOP_BUILD)/3_place_report.txt: $(TOP_BUILD)/3_4_detail_place.odb flow/top/report.tcl scripts/slvt_share.py $(TOP_TIMING)
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@.new $(TOP_OPENROAD) $(TOP_BUILD)/3_place_report.log flow/top/report.tcl
@@ -242,7 +247,8 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
 top-place: $(TOP_BUILD)/3_4_detail_place.odb
 top-cts: $(TOP_BUILD)/4_1_cts.odb
-top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_BUILD)/shannon_corr_routed.png
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_BUILD)/shannon_corr_routed.png \
+           $(TOP_BUILD)/shannon_corr_small.png
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_VIEW_SET)
 top-report: $(TOP_BUILD)/3_place_report.txt

@@ -13,15 +13,15 @@ corr_slice,synth_cells,15220
 corr_slice,timed_endpoints,10190
 corr_slice,wire_length_um,185190
 shannon_corr,bench_rate_pct,99.1
-shannon_corr,cell_area_um2,10838.1
+shannon_corr,cell_area_um2,10846.5
 shannon_corr,core_area_um2,113752
 shannon_corr,die_area_um2,115214
 shannon_corr,excepted_endpoints,0
 shannon_corr,exceptions,4
-shannon_corr,hold_slack_ns,-0.003682
+shannon_corr,hold_slack_ns,0.008825
 shannon_corr,period_ns,1
-shannon_corr,power_mw,186.885
-shannon_corr,setup_slack_ns,0.004652
+shannon_corr,power_mw,186.898
+shannon_corr,setup_slack_ns,0.012916
 shannon_corr,synth_cells,49474
 shannon_corr,timed_endpoints,81460
-shannon_corr,wire_length_um,1.13096e+06
+shannon_corr,wire_length_um,1.13121e+06

@@ -71,6 +71,10 @@ top-route-8        shannon_corr    two ECO rounds routed;  +4.7         0       
                                    full sign-off, SIGNOFF  (flat        (-)       +7.8 (FF)    (before   (238 win-  buffers; 1,130,963 um, 0 router
                                    OPEN (27 passed)        +4.7)                  (flat -3.7)  the ECO)  dows)      violations; clock slew passes; open:
                                                                                                                     1 hold endpoint, 1 slew pin
+top-route-9        shannon_corr    third ECO round         +12.9        0         +14.5 (SS),  8         0          61,373 cells placed, 3,930 hold
+                                   routed; full sign-off,  (flat        (-)       +8.8 (FF)    (before   (238 win-  buffers; 1,131,214 um, 0 router
+                                   SIGNOFF PASS (29        +12.9)                 (flat +1.8)  the ECO)  dows)      violations; every project check
+                                   passed)                                                                          passes
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -164,3 +168,8 @@ from a full run; its hold column gives the worst hold at SS, where its one
 miss lies, and at FF. Both rounds' repair and route ran at ten threads.
 Its first round's figures come from a sign-off run of slack, clocks and
 electrical only, on a database that the second round replaced.
+top-route-9's slack is sign-off's on the top after the ECO's third round,
+from a full run, which gave SIGNOFF PASS; its hold column gives the worst
+hold at SS and at FF, and the flat figure is the worst hold of flat
+timing, inside a slice at FF. The round's repair and route ran at ten
+threads.

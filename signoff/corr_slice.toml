@@ -27,20 +27,22 @@ sdc  = ["flow/corr_slice.sdc"]
 # ----------------------------------------------------------------------------
 
 # One set for all four placements: outside delay from the top's port flops
-# and wires, counted from the mean clock arrival.
+# and wires, counted from the mean clock arrival. These are the budgets of
+# the slice's constraints, with the minimum budgets and the 700 ps output
+# budget from flat timing (Shannon-CORR Specification, section 5).
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.65]
+input_ns  = [-0.02, 0.55]
+output_ns = [-0.04, 0.70]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [-0.02, 4.0]
+output_ns = [-0.04, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
