@@ -153,7 +153,32 @@ slice's sign-off; the new ones state what the slice was built to. The
 budget windows of this run are given in the Shannon-CORR Specification,
 section 5.
 
-6 Not run or open
+6 make signoff from a clean checkout
+====================================
+
+``make signoff`` ran on a fresh clone of commit 6d4f4bb, the commit that
+records this run, with its build folder linked to the folder that holds
+the databases of this record. Those databases
+were built from the same files, so every file of the clone was dated
+before them, and make found every stage up to date (``make -n signoff``
+listed only the sign-off runs and the checks). The run gave the following.
+
+==========================  ======================================================================
+Step                        Result
+==========================  ======================================================================
+slice sign-off              ``SIGNOFF PASS corr_slice: 29 passed``
+top sign-off                ``SIGNOFF PASS shannon_corr: 30 passed``, the record check comparing
+                            every figure with runs/signoff.csv
+project checks              ``project-checks: PASS``, all nine
+==========================  ======================================================================
+
+The release run, the same command from an empty build folder, was started
+on a clone of the same commit and had not ended when this record was
+written. Its slice and its top through the clock tree are identical byte
+for byte with this record's databases, and its global route gives the same
+report and log, with a database that differs only in its bytes.
+
+7 Not run or open
 =================
 
 Nothing of sign-off is open, and signoff/pending is empty. The following
@@ -169,4 +194,4 @@ are not run or remain as weaknesses.
   corner's.
 - DRC ran on sign-off's sample of 238 windows only.
 - The full flow from an empty build folder has not yet run on this
-  commit's files to the end.
+  commit's files to the end (section 6).
