@@ -46,11 +46,13 @@ Port                Dir  Width  Description
 ``cost_data``       out  256    cost beat, two per pixel
 ==================  ===  =====  ===================================================
 
-``tgt_ready`` is low while the write queue has no entry left for the next
-beat, counting the beats on their way to it, or while the next beat's row
-sequence n is not below F + 16. ``ref_ready`` is low while the next beat's
-row sequence r is not below C + 8. All three ready and valid outputs come
-from flops.
+A target beat is passed on to the write queue only while the queue has an
+entry left for it, counting the beats on their way to it, and while its row
+sequence n is below F + 16. A reference beat is passed on to the slices only
+while its row sequence r is below C + 8 (specification, sections 2.3 and
+2.4). Each input port has a two-beat skid register in front of these rules,
+so a port can take up to two beats beyond them, which wait in the skid. All
+three ready and valid outputs come from flops.
 
 1.3 AXI4-Lite slave
 -------------------
@@ -83,12 +85,15 @@ Port                   Dir  Width  Description
 The slave takes one write and one read at a time. It accepts the write
 address and the write data independently, in either order or together, and
 performs the write at the edge where the second of the two is accepted.
-``s_axi_bvalid`` rises from that edge, and no new write address or data is
-accepted until the response has been taken. A read address is accepted when no read response is
-waiting, and ``s_axi_rvalid`` rises in the next cycle with the data read at
-that edge. Address bits 1 and 0 are ignored. An address that no register
-occupies reads as zero, and a write to it has no effect. Both responses are
-always OKAY.
+``s_axi_bvalid`` rises from that edge. ``s_axi_rvalid`` rises from the edge
+at which a read address is accepted, with the data read at that edge.
+Outside the reset holds of section 5, ``s_axi_awready`` is high while no
+write address is held and no write response waits, ``s_axi_wready`` while no
+write data is held and no write response waits, and ``s_axi_arready`` while
+no read response waits. A new write or read can therefore be taken at the
+``axi_clk`` edge after the one at which the response was taken. Address bits
+1 and 0 are ignored. An address that no register occupies reads as zero, and
+a write to it has no effect. Both responses are always OKAY.
 
 1.4 Scan and test
 -----------------
@@ -148,7 +153,12 @@ OVERRUN     sticky, a COMMIT was dropped because a set was pending
 ==========  ==================================================================
 
 STATUS and the counters live in the core domain and are read through a
-synchronous ``clk`` to ``axi_clk`` path. The counters wrap at 2^32.
+synchronous ``clk`` to ``axi_clk`` path. A read returns STATUS and the
+counters as they stood after the last ``clk`` edge before the AR edge. A
+counter counts a cost port event at the next ``clk`` edge, and a CONTROL
+command acts in the core at the first ``clk`` edge after the write, so
+CLEAR_COUNTERS written at edge W clears the events up to edge W. The
+counters wrap at 2^32.
 CLEAR_COUNTERS zeroes the three counters and CLEAR_ERRORS clears OVERRUN.
 When one CONTROL write carries COMMIT and CLEAR_ERRORS and the commit is
 dropped, OVERRUN is set again by the dropped commit.
@@ -220,8 +230,10 @@ AXI write of HEIGHT, DILATION or SHIFT     takes effect at the next COMMIT only;
 during a frame                             set
 COMMIT while a set is pending              dropped, OVERRUN set; the pending set is kept
 COMMIT and frame start in one cycle        the frame takes the set pending before the edge, and the new set
-                                           becomes pending at that edge
-CLEAR_COUNTERS and a count in one cycle    the clear wins, and that cycle's count is lost
+                                           becomes pending at that edge. The frame start is not visible at the
+                                           ports, so for a COMMIT written while PENDING is set the order is
+                                           free, and OVERRUN shows whether it was dropped
+CLEAR_COUNTERS and a count in one cycle    the clear wins, and that cycle's count is lost (section 2)
 =========================================  =====================================================================
 
 5 Reset behaviour at the ports
@@ -235,21 +247,22 @@ Reset           Held idle                                               First ac
 ==============  ======================================================  =======================================================
 ``rst_n``       ``tgt_ready``, ``ref_ready``, ``cost_valid`` low;       streams at the first ``clk`` edge after the core logic
                 AWREADY, WREADY, ARREADY low from the first             leaves reset (four cycles after ``rst_n`` rises); AXI at
-                ``axi_clk`` edge after the registered reset asserts     the first ``axi_clk`` edge after that
+                ``axi_clk`` edge after the registered reset asserts     the second ``axi_clk`` edge after edge m + 3
 ``axi_rst_n``   AWREADY, WREADY, ARREADY, BVALID, RVALID low            AXI at the second ``axi_clk`` edge after ``axi_rst_n``
                                                                         rises (one edge for the entry flop)
 ==============  ======================================================  =======================================================
 
 Take the edge at which ``rst_n`` is first sampled low as k, and the edge at
-which it is first sampled high again as m. The last stream transfer can
-happen at edge k + 2, while the stream skid registers still run. They are
-reset from edge k + 3, when ``tgt_ready`` and ``ref_ready`` are already low,
-and the core logic is in reset from edge k + 4. The AXI
-slave takes no handshake after the first ``axi_clk`` edge later than k, and a
-write accepted before then acts in the core by edge k + 3. The first stream
-transfer after release can happen at edge m + 4. AWREADY, WREADY and ARREADY
-rise at the first ``axi_clk`` edge after m + 3, and the first AXI handshake
-can happen at the next ``axi_clk`` edge.
+which it is first sampled high again as m. The last transfer on the target
+and reference streams can happen at edge k + 2, and on the cost stream at
+edge k + 3. The stream skid registers are reset from edge k + 3, when
+``tgt_ready`` and ``ref_ready`` are already low, and the core logic is in
+reset from edge k + 4. The AXI slave takes no handshake after the first
+``axi_clk`` edge later than k, and a write accepted before then acts in the
+core by edge k + 3. The first stream transfer after release can happen at
+edge m + 4. AWREADY, WREADY and ARREADY rise at the first ``axi_clk`` edge
+after m + 3, and the first AXI handshake can happen at the next ``axi_clk``
+edge.
 
 A transfer whose handshake completed before a reset is kept, and one in
 progress is dropped. A stream beat accepted in the cycles between the

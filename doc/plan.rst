@@ -141,14 +141,14 @@ s). Reference row sequence r is kept in the slice SRAM r mod 2 at word
 ((r div 2) mod 4) x 16 + x div 4, so the two SRAMs hold eight rows. The
 buffer holds the row being read and at most seven rows ahead.
 
-The reference stream is accepted only while its row sequence r is below
-C + 8, where C counts the rows whose last pixel has left the collector, so
-reference row r never overwrites row r - 8 before every slice has read its
-last pixel. The top sends beat x of row r to slice x mod 4 as one reference
-write, so each slice receives a write at most once every four cycles. The
-slice reads one reference pixel per output pixel. A read wins a collision on
-the single-port SRAM, and the write waits in a one-entry holding register, so
-the slice's reference write port needs no ready.
+The reference distribution accepts a beat of row sequence r only while
+r < C + 8, where C counts the rows whose last pixel has left the collector,
+so reference row r never overwrites row r - 8 before every slice has read
+its last pixel. The top sends beat x of row r to slice x mod 4 as one
+reference write, so each slice receives a write at most once every four
+cycles. The slice reads one reference pixel per output pixel. A read wins a
+collision on the single-port SRAM, and the write waits in a one-entry
+holding register, so the slice's reference write port needs no ready.
 
 2.5 Row start
 -------------
@@ -300,7 +300,7 @@ that wait for their bank. In steady state the stream needs 64 beats per
 400-cycle row, one beat in 6.25 cycles, which a single credit carries alone
 while its beats do not wait. The waits are longest with every ring at
 dilation 1 (section 2.2), and the testbench's dil1 run measures the rate in
-that case.
+that case (one 64 x 24 frame, start-up included).
 
 The queue computes the stored count of section 2.3 and registers it at the
 north edge of the slice row. The launch captures it at the south edge in the

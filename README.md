@@ -16,7 +16,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 |---|---|---|---|
 | Core clock, `corr_slice` | 1.0 GHz | setup +13.8 ps (SS), hold +1.6 ps (FF, an input), extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out and a 700 ps output budget | slice-route-4, top-route-9 |
 | Core clock, `shannon_corr` | 1.0 GHz | setup +12.9 ps (SS), hold +14.5 ps (SS), +16.3 ps (TT), +8.8 ps (FF), output setup +147.2 ps, in `func` and `shift`, extracted, sign-off; flat timing across both levels setup +12.9 ps, hold +14.5 ps (SS) and +1.8 ps (FF, inside a slice); top-route-8 missed hold by 3.7 ps at SS between the clocks | top-route-9 |
-| Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1), on RTL and on the routed top with routed slices | function-1, top-route-9 |
+| Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1, one 64 x 24 frame, start-up included), on RTL and on the routed top with routed slices | function-1, top-route-9 |
 | Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices (2,814 reads, none contended) | function-1, top-route-9 |
 | SLVT share | at most 35% of cells | 9.9% (`corr_slice`), 4.6% (`shannon_corr`, final database) | slice-place-1, top-route-2 |
 | Partition outline | 54% start, 1:2 | 54.0% at floorplan, die 74.1 x 148.2 um | slice-synth-1 |
