@@ -66,8 +66,8 @@ top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_VIEW_SET) slice-signoff
 
 # Every project check runs even when an earlier one fails, so one run lists
 # every miss; the verdict is the last line.
-PROJECT_CHECKS := slice-check top-floorplan-check flat-timing scan-shift-slice scan-shift-top \
-                  latency-netlist rate-netlist four-state coverage
+PROJECT_CHECKS := slice-check top-floorplan-check slvt-final flat-timing scan-shift-slice \
+                  scan-shift-top latency-netlist rate-netlist four-state coverage
 
 project-checks: $(TOP_BUILD)/6_final.gds $(TOP_VIEW_SET)
 	@failed=""; \
@@ -93,10 +93,11 @@ signoff:
 
 # The closing line is printed only when every step above has passed, since
 # make stops at the first failure.
-CI_STEPS := model-test function-top function-slice coverage slice-ci early-slice early-top
+CI_STEPS := model-test function-top function-slice coverage slice-ci slvt-fault early-slice early-top
 
 ci:
 	$(MAKE) --no-print-directory $(CI_STEPS) SLICE_EARLY_ODB=build/corr_slice/ci/3_3_detail_place.odb \
+	  SLVT_FAULT_ODB=build/corr_slice/ci/3_3_detail_place.odb \
 	  COVERAGE_JOBS=$(JOBS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

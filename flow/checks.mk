@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk: four-state reset simulation, coverage, top floorplan check
+# checks.mk: four-state run, coverage, floorplan and SLVT checks
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -104,3 +104,33 @@ top-floorplan-check:
 	$(TOP_CHECK_PYTHON) scripts/check_slice_floorplan.py $(TOP_CHECK_FLOORPLAN) $(TOP_CHECK_SLICE) || status=1; \
 	if [ $$status -eq 0 ]; then echo "top-floorplan-check: PASS"; else echo "top-floorplan-check: FAIL"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share of the final databases
+# ----------------------------------------------------------------------------
+
+# Each level is judged on its own cells, with the slices and SRAMs of the top
+# counted as macros, so two passing levels also keep the whole unit within
+# the limit.
+SLVT_FINAL_ODBS  ?= build/corr_slice/6_final.odb build/shannon_corr/6_final.odb
+SLVT_LIMIT_PCT   ?= 35
+SLVT_FAULT_ODB   ?= build/corr_slice/3_3_detail_place.odb
+
+.PHONY: slvt-final slvt-fault
+slvt-final:
+	@status=0; \
+	for odb in $(SLVT_FINAL_ODBS); do \
+	  if [ ! -f $$odb ]; then echo "slvt_share: FAIL, no database $$odb"; status=1; continue; fi; \
+	  $(TOP_CHECK_PYTHON) scripts/slvt_share.py $$odb $(SLVT_LIMIT_PCT) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "slvt-final: PASS"; else echo "slvt-final: FAIL"; fi; \
+	exit $$status
+
+# The check on a bad input: a 1% limit must give the script's own FAIL line
+# for the share, not a crash or a missing database.
+slvt-fault:
+	@output=$$($(TOP_CHECK_PYTHON) scripts/slvt_share.py $(SLVT_FAULT_ODB) 1 2>&1); status=$$?; \
+	echo "$$output" | grep '^slvt_share:'; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q '^slvt_share: FAIL SLVT .* limit 1.0%$$'; then \
+	  echo "slvt-fault: PASS, the 1% limit fails the check"; \
+	else echo "slvt-fault: FAIL, the 1% limit did not fail the check on its share"; exit 1; fi

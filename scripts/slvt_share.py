@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slvt_share.py: share of SLVT cells in a slice database
+# slvt_share.py: share of SLVT cells in a database
 # ----------------------------------------------------------------------------
 
 # Usage: openroad -python -exit scripts/slvt_share.py DATABASE.odb [LIMIT_PCT]

@@ -61,13 +61,13 @@ The test command, run by CI:
 
     make ci
 
-It prints `ci: 7 passed, 0 failed` when every step has passed. It runs the model tests, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the `corr_slice` flow from an empty folder through detailed placement with its constraint, macro, supply, floorplan, scan and SLVT checks, and `signoff run --early` on both levels.
+It prints `ci: 8 passed, 0 failed` when every step has passed. It runs the model tests, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the `corr_slice` flow from an empty folder through detailed placement with its constraint, macro, supply, floorplan, scan and SLVT checks, the SLVT check on a bad input (a 1% limit on that placed slice, which must fail on its share), and `signoff run --early` on both levels.
 
 The whole design, from the committed files:
 
     make signoff
 
-builds both levels to GDS and hand-off views, runs `signoff run` on each level, and then the project's own checks (`make project-checks`: floorplan checks, flat timing, scan shift, bank latency and rate on the routed netlists, the four-state run and coverage). Only `SIGNOFF PASS` at both levels is signed off. Other targets are listed by `make help`; `make model` runs the Murphi models, outside CI.
+builds both levels to GDS and hand-off views, runs `signoff run` on each level, and then the project's own checks (`make project-checks`: floorplan checks, the SLVT share of each level's final database, flat timing, scan shift, bank latency and rate on the routed netlists, the four-state run and coverage). Only `SIGNOFF PASS` at both levels is signed off. Other targets are listed by `make help`; `make model` runs the Murphi models, outside CI.
 
 ## Layout of the repository
 
