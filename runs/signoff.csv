@@ -1,17 +1,17 @@
 name,figure,value
 corr_slice,bench_rate_pct,99.1
-corr_slice,cell_area_um2,2801.68
+corr_slice,cell_area_um2,2806.75
 corr_slice,core_area_um2,10040.3
 corr_slice,die_area_um2,10982.1
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,4
-corr_slice,hold_slack_ns,0.01456
+corr_slice,hold_slack_ns,0.001561
 corr_slice,period_ns,1
-corr_slice,power_mw,18.9918
-corr_slice,setup_slack_ns,0.009662
+corr_slice,power_mw,18.9741
+corr_slice,setup_slack_ns,0.013767
 corr_slice,synth_cells,15220
 corr_slice,timed_endpoints,10190
-corr_slice,wire_length_um,185190
+corr_slice,wire_length_um,186339
 shannon_corr,bench_rate_pct,99.1
 shannon_corr,cell_area_um2,10846.5
 shannon_corr,core_area_um2,113752

@@ -73,8 +73,11 @@ top-route-8        shannon_corr    two ECO rounds routed;  +4.7         0       
                                                                                                                     1 hold endpoint, 1 slew pin
 top-route-9        shannon_corr    third ECO round         +12.9        0         +14.5 (SS),  8         0          61,373 cells placed, 3,930 hold
                                    routed; full sign-off,  (flat        (-)       +8.8 (FF)    (before   (238 win-  buffers; 1,131,214 um, 0 router
-                                   SIGNOFF PASS (29        +12.9)                 (flat +1.8)  the ECO)  dows)      violations; every project check
-                                   passed)                                                                          passes
+                                   SIGNOFF PASS (29        +12.9)                 (flat +1.8)  the ECO)  dows)      violations; the run's nine project
+                                   passed)                                                                          checks pass
+record-1           corr_slice      GDS, SIGNOFF PASS       +13.8        0         +1.6 (FF)    0         0          20,386 cells, rebuilt from an
+                                   (29 passed), record                                                              empty folder; SLVT 8.5% on the
+                                   renewed                                                                          final database
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -173,3 +176,6 @@ from a full run, which gave SIGNOFF PASS; its hold column gives the worst
 hold at SS and at FF, and the flat figure is the worst hold of flat
 timing, inside a slice at FF. The round's repair and route ran at ten
 threads.
+record-1 rebuilt both levels from an empty build folder on a new machine;
+its slice row is the sign-off run with ``--record`` on the rebuilt slice,
+which repeats slice-route-4.

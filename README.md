@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 The routed top (run top-route-9), drawn by `flow/image_route.tcl` at 400 pixels (`make top-route`); the record's full picture is `runs/shannon_corr_route9.png`.
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). All nine project checks pass on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, SLVT share, the four-state run and coverage. `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9 and rebuilt from an empty build folder in record-1, whose sign-off recorded its figures in `runs/signoff.csv`) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). The nine project checks of top-route-9 passed on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, the slice's flow checks with its SLVT share at detailed placement, the four-state run and coverage. The tenth, the SLVT share of each level's final database, gives 8.5% for `corr_slice` (record-1) and has not yet run on the top's final database: **open** (7.6% on the top's clock tree database of the same rebuild). `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, `corr_slice` | 1.0 GHz | setup +13.8 ps (SS), hold +1.6 ps (FF, an input), extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out and a 700 ps output budget | slice-route-4, top-route-9 |
+| Core clock, `corr_slice` | 1.0 GHz | setup +13.8 ps (SS), hold +1.6 ps (FF, an input), extracted, sign-off, with minimum budgets of -20 ps in and -40 ps out and a 700 ps output budget | slice-route-4, top-route-9, record-1 |
 | Core clock, `shannon_corr` | 1.0 GHz | setup +12.9 ps (SS), hold +14.5 ps (SS), +16.3 ps (TT), +8.8 ps (FF), output setup +147.2 ps, in `func` and `shift`, extracted, sign-off; flat timing across both levels setup +12.9 ps, hold +14.5 ps (SS) and +1.8 ps (FF, inside a slice); top-route-8 missed hold by 3.7 ps at SS between the clocks | top-route-9 |
 | Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1, one 64 x 24 frame, start-up included), on RTL and on the routed top with routed slices | function-1, top-route-9 |
 | Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices (2,814 reads, none contended) | function-1, top-route-9 |
-| SLVT share | at most 35% of cells | 9.9% (`corr_slice`), 4.6% (`shannon_corr`, final database) | slice-place-1, top-route-2 |
+| SLVT share | at most 35% of cells | `corr_slice` 8.5% of 20,386 logic cells on its final database (9.9% at detailed placement); `shannon_corr` **not yet measured** on its final database, 7.6% of 60,266 logic cells after the clock tree | record-1 |
 | Partition outline | 54% start, 1:2 | 54.0% at floorplan, die 74.1 x 148.2 um | slice-synth-1 |
 | Top outline | square within 1.2:1, plain channels at most 10 um | 336.5 x 342.4 um (1.017:1), three channels of 9.960 um with no logic cell (project check on the final database) | top-route-2 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.11%, VSS 0.22% with supply pins every 2.7 um (0.29% and 0.32% before); top VDD 1.42%, VSS 1.393%, by sign-off on the final top (2.49% in top-route-2) | slice-route-3, slice-route-2, top-route-9 |
