@@ -77,13 +77,17 @@ shannon_corr    clock tree          60,266  25,806  29,871  4,589  7.6%
 shannon_corr    ECO round 1         61,183  26,017  30,580  4,586  7.5%
 shannon_corr    ECO round 2         61,291  26,034  30,667  4,590  7.5%
 shannon_corr    ECO round 3 repair  61,353  26,039  30,719  4,595  7.5%
+shannon_corr    final               61,353  26,039  30,719  4,595  7.5%
 ==============  ==================  ======  ======  ======  =====  =====
 
 The ECO rounds' figures are for their routed databases, and the third
 round's for its repaired database, whose cells its route and the final
 stage keep (61,353 logic cells and 20 macros, the 61,373 instances of
-top-route-9). The check itself, on the top's ``6_final.odb``, had not run
-when this record was written.
+top-route-9). ``make slvt-final`` on both final databases::
+
+    slvt_share: PASS SLVT 8.5% of cells, limit 35.0%
+    slvt_share: PASS SLVT 7.5% of cells, limit 35.0%
+    slvt-final: PASS
 
 The check was seen to fail on bad inputs:
 
@@ -113,17 +117,17 @@ global route          14:58        14          8 overflows (6 on M6)            
 detailed route        15:12        65          29,906, 5,002, 3,516, 137, 2, 2, 0       top-route-6
 ECO round 1           16:17        86          30,232, 4,965, 3,663, 180, 24, 1, 1, 0   top-route-8
 ECO round 2           17:43        85          29,531, 4,807, 3,538, 98, 17, 13, 13, 0  top-route-8
-ECO round 3           19:08        -           -                                        -
+ECO round 3           19:08        83          30,203, 4,878, 3,651, 118, 1, 1, 0       top-route-9
+final and views       20:31        4           -                                        -
 ====================  ===========  ==========  =======================================  ============
 
 Synthesis of the top ran beside the slice, and its floorplan started once
 the slice's views existed (14:43). The rebuild from an empty folder to the
-top's final database thus takes about six and a half hours, and about
-eight with the sign-off of both levels and the project checks.
+top's final views thus took 6 hours 13 minutes, and with the sign-off of
+both levels and the project checks the whole of ``make signoff`` takes
+about eight hours.
 
 5 Not run
 =========
 
-- The SLVT check on the top's final database and the top's sign-off, which
-  would compare the rebuilt top with its record rows.
 - The project checks other than the SLVT check on this rebuild.

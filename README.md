@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 The routed top (run top-route-9), drawn by `flow/image_route.tcl` at 400 pixels (`make top-route`); the record's full picture is `runs/shannon_corr_route9.png`.
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9 and rebuilt from an empty build folder in record-1, whose sign-off recorded its figures in `runs/signoff.csv`) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). The nine project checks of top-route-9 passed on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, the slice's flow checks with its SLVT share at detailed placement, the four-state run and coverage. The tenth, the SLVT share of each level's final database, gives 8.5% for `corr_slice` (record-1) and has not yet run on the top's final database: **open**. Its best figure is 7.5% of 61,353 logic cells on the repaired database of the ECO's third round, whose cells the final database keeps (record-1). `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9 and rebuilt from an empty build folder in record-1, whose sign-off recorded its figures in `runs/signoff.csv`) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). The nine project checks of top-route-9 passed on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, the slice's flow checks with its SLVT share at detailed placement, the four-state run and coverage. The tenth, the SLVT share of each level's final database, passes with 8.5% for `corr_slice` and 7.5% for `shannon_corr` (record-1). `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Each figure names the run that made it (records in `runs/`). Timing before routi
 | Core clock, `shannon_corr` | 1.0 GHz | setup +12.9 ps (SS), hold +14.5 ps (SS), +16.3 ps (TT), +8.8 ps (FF), output setup +147.2 ps, in `func` and `shift`, extracted, sign-off; flat timing across both levels setup +12.9 ps, hold +14.5 ps (SS) and +1.8 ps (FF, inside a slice); top-route-8 missed hold by 3.7 ps at SS between the clocks | top-route-9 |
 | Sustained rate | at least 90% of peak | 99.1% (workload), 96.4% (all rings at dilation 1, one 64 x 24 frame, start-up included), on RTL and on the routed top with routed slices | function-1, top-route-9 |
 | Bank read latency | 9 cycles, every bank | 9 cycles for all eight banks, on RTL and on the routed top with routed slices (2,814 reads, none contended) | function-1, top-route-9 |
-| SLVT share | at most 35% of cells | `corr_slice` 8.5% of 20,386 logic cells on its final database (9.9% at detailed placement); `shannon_corr` **not yet measured** on its final database, 7.5% of 61,353 logic cells on the ECO's third repaired database, whose cells the final database keeps | record-1 |
+| SLVT share | at most 35% of cells | 8.5% of 20,386 logic cells (`corr_slice`) and 7.5% of 61,353 (`shannon_corr`), each on its final database | record-1 |
 | Partition outline | 54% start, 1:2 | 54.0% at floorplan, die 74.1 x 148.2 um | slice-synth-1 |
 | Top outline | square within 1.2:1, plain channels at most 10 um | 336.5 x 342.4 um (1.017:1), three channels of 9.960 um with no logic cell (project check on the final database) | top-route-2 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.11%, VSS 0.22% with supply pins every 2.7 um (0.29% and 0.32% before); top VDD 1.42%, VSS 1.393%, by sign-off on the final top (2.49% in top-route-2) | slice-route-3, slice-route-2, top-route-9 |
@@ -49,7 +49,7 @@ Open: nothing of sign-off, and `signoff/pending` is empty. Two items of the clos
 
 **RTL freeze.** The RTL is frozen from this pass on (run top-route-2, recorded in `runs/table.rst`): a change to `rtl/` now needs a reason from a report, a review finding or a failing test, recorded in `runs/` with the lines that call for it. Changes made under that rule: the slice-row crossings and the slices' scan chains (run rtl-crossing-1, from top-route-2's sign-off lines), the stream readies in reset (review finding C2), and two assertions outside synthesis with their reset guard (review finding C7, rtl-assert-1 and rtl-assert-2, from the slice's failing gate-level runs), which leave the netlist unchanged. Coverage at both levels runs in CI (`make ci`).
 
-Known weaknesses: `make signoff` from an empty build folder takes about eight hours, six and a half of them to the top's final database, since the ECO's three rounds each route every signal net again (record-1); the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the ECO's route is a full reroute of every signal net on the repaired top's guides (82 minutes), so an ECO of a few cells costs as much as a detailed route: the incremental reroute of the changed and neighbouring nets took as long and stopped on DRT-1231 at a new pin in each of three sessions (top-route-6), and a metal-only ECO has no working route yet; a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the tree builder strings leaf registers over up to 180 um despite its 50 um cluster diameter (top-route-7), and the ECO forms those leaves again rather than the tree stage, where the same step doubled the hold buffers (top-route-8); the leaf step does not take an inverter for the builder's dummy load, so one leaf of 6 registers over 78.4 um stays as built (60.6 ps at SS, within the limit at TT); the ECO's first two rounds time port paths against the SDC's reference register, picked over both corners at once, which read one port path 30.6 ps better than sign-off's reference at SS (top-route-8), and the third adds the slow corner's register but not the fast corner's; `axi_clk` reaches its registers 71.5 ps later than `clk` reaches the mean of its own at SS (601.4 against 529.9 ps), so paths from `clk` into `axi_clk` carry that much less hold margin, which the ECO's third round covers with 10 ps more hold margin in its repair instead of a better balanced tree (top-route-9); flat timing's budget windows, each end taken over every boundary pin, leave the slice's 550 ps input budget and its minimum budgets outside on the slice's side, while every boundary path meets setup by 296.4 ps and hold by 23.9 ps (specification, section 5); the ECO's second round estimates from placement, since the first round's stored guides stopped repair_design on RSZ-0074, and its estimate read the open hold path at +10.0 ps (top-route-8); the slice's gate-level runs from ones caught the C7 assertions judging the state before reset, which the bench's runs did not (rtl-assert-2); the crossing register pairs stand evenly over the core's width, not beside their logic, so some drive 100 um to it (top-route-6); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
+Known weaknesses: `make signoff` from an empty build folder takes about eight hours, 6 hours 13 minutes of them to the top's final views, since the ECO's three rounds each route every signal net again (record-1); the SRAM has only a typical timing view, so SRAM paths are estimates; the slice's DRC ran on 36 of 120 windows and the top's on 238 of 1,190 (signoff's sampling); the bank 4 output clock-gate enable mutant cannot be reached from the ports (`tb/README.rst`); a write launch with nine credits instead of eight passes every bench run, since no run fills the write queue (the queue's free entry assertion fails only with the offer held as well, rtl-assert-1); a slice parasitics file of the wrong corner is caught by the flat timing script only by its name; the scan shift check runs no capture cycle; the scan-enable tree builder and the hand-off view script exist once for each level; the ECO's route is a full reroute of every signal net on the repaired top's guides (82 minutes), so an ECO of a few cells costs as much as a detailed route: the incremental reroute of the changed and neighbouring nets took as long and stopped on DRT-1231 at a new pin in each of three sessions (top-route-6), and a metal-only ECO has no working route yet; a detailed route that follows a stopped one in the same session began with more violations and stalled at 4,462, cause not traced (top-route-5); the tree builder strings leaf registers over up to 180 um despite its 50 um cluster diameter (top-route-7), and the ECO forms those leaves again rather than the tree stage, where the same step doubled the hold buffers (top-route-8); the leaf step does not take an inverter for the builder's dummy load, so one leaf of 6 registers over 78.4 um stays as built (60.6 ps at SS, within the limit at TT); the ECO's first two rounds time port paths against the SDC's reference register, picked over both corners at once, which read one port path 30.6 ps better than sign-off's reference at SS (top-route-8), and the third adds the slow corner's register but not the fast corner's; `axi_clk` reaches its registers 71.5 ps later than `clk` reaches the mean of its own at SS (601.4 against 529.9 ps), so paths from `clk` into `axi_clk` carry that much less hold margin, which the ECO's third round covers with 10 ps more hold margin in its repair instead of a better balanced tree (top-route-9); flat timing's budget windows, each end taken over every boundary pin, leave the slice's 550 ps input budget and its minimum budgets outside on the slice's side, while every boundary path meets setup by 296.4 ps and hold by 23.9 ps (specification, section 5); the ECO's second round estimates from placement, since the first round's stored guides stopped repair_design on RSZ-0074, and its estimate read the open hold path at +10.0 ps (top-route-8); the slice's gate-level runs from ones caught the C7 assertions judging the state before reset, which the bench's runs did not (rtl-assert-2); the crossing register pairs stand evenly over the core's width, not beside their logic, so some drive 100 um to it (top-route-6); the slice's abstract obstructs each layer over the box of its occupied shapes, so a rerouted slice changes its abstract and the top must be rebuilt on it (top-route-4); the top's abstract obstructs M1 to M9, since M8 holds grid straps that are not pins; flat timing in shift counts its port reference over the ungated flops only (23.4 ps from sign-off's at SS).
 
 ## Tools
 
