@@ -57,7 +57,15 @@ rows::
     SIGNOFF PASS corr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top's rows were written by ``--record`` in the sign-off run of
-top-route-9 on its final database, the delivered top, and are unchanged.
+top-route-9 on its final database, the delivered top, and are unchanged. A
+full sign-off of the rebuilt top (section 4), with the slice's run above as
+its level below, compared it with them::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... setup_slack_ns=0.012916 hold_slack_ns=0.008825 ... power_mw=186.9 ...
+    SIGNOFF PASS shannon_corr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of the top's rows came out as recorded, to the digits printed.
 
 3 SLVT share
 ============

@@ -78,6 +78,9 @@ top-route-9        shannon_corr    third ECO round         +12.9        0       
 record-1           corr_slice      GDS, SIGNOFF PASS       +13.8        0         +1.6 (FF)    0         0          20,386 cells, rebuilt from an
                                    (29 passed), record                                                              empty folder; SLVT 8.5% on the
                                    renewed                                                                          final database
+record-1           shannon_corr    GDS, SIGNOFF PASS       +12.9        0         +8.8 (FF)    8         0          61,373 cells placed, rebuilt from
+                                   (30 passed), record                                                              an empty folder; SLVT 7.5% on the
+                                   matched                                                                          final database
 =================  ==============  ======================  ===========  ========  ===========  ========  =========  =====================================
 
 The checks of function and the protocol models are recorded in function-1
@@ -178,4 +181,5 @@ timing, inside a slice at FF. The round's repair and route ran at ten
 threads.
 record-1 rebuilt both levels from an empty build folder on a new machine;
 its slice row is the sign-off run with ``--record`` on the rebuilt slice,
-which repeats slice-route-4.
+which repeats slice-route-4, and its top row a full sign-off of the rebuilt
+top, whose figures match top-route-9's record.

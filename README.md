@@ -6,7 +6,7 @@ Shannon-CORR is the dilated multi-scale local correlation unit of a stereo-and-f
 
 The routed top (run top-route-9), drawn by `flow/image_route.tcl` at 400 pixels (`make top-route`); the record's full picture is `runs/shannon_corr_route9.png`.
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9 and rebuilt from an empty build folder in record-1, whose sign-off recorded its figures in `runs/signoff.csv`) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). The nine project checks of top-route-9 passed on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, the slice's flow checks with its SLVT share at detailed placement, the four-state run and coverage. The tenth, the SLVT share of each level's final database, passes with 8.5% for `corr_slice` and 7.5% for `shannon_corr` (record-1). `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `corr_slice` (29 checks; slice-route-4, run again with its restated port budgets in top-route-9 and rebuilt from an empty build folder in record-1, whose sign-off recorded its figures in `runs/signoff.csv`) and for `shannon_corr` (29 checks; top-route-9, flow of commit ba274e7, figures in `runs/signoff.csv`; rebuilt from an empty build folder in record-1, 30 checks with the record check matching every figure), with `signoff/pending` empty. The top was repaired after its detailed route by an ECO in three rounds, each routed again with no violation: the first forms the clock tree's long leaves again by place, and the second and third repair on the previous round's extracted route (top-route-8, top-route-9). The nine project checks of top-route-9 passed on the routed netlists: flat timing across both levels in `func` and `shift` at SS and FF, the scan shift of all 14 chains, bank latency (9 cycles, every bank), rate (99.1%), the floorplan checks, the slice's flow checks with its SLVT share at detailed placement, the four-state run and coverage. The tenth, the SLVT share of each level's final database, passes with 8.5% for `corr_slice` and 7.5% for `shannon_corr` (record-1). `make signoff` on a fresh clone of commit 6d4f4bb, with the build folder's databases of the same files, which make found up to date, gives SIGNOFF PASS at both levels and `project-checks: PASS` (top-route-9, section 6). Release 1.0 is not yet made: its `make signoff` from an empty build folder has not run to the end.
 
 ## Targets and results
 
